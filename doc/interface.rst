@@ -1,0 +1,421 @@
+Vertex engine interface
+=======================
+
+This document specifies what you see at the ports and registers of
+``vtx_engine``, fully enough to verify the block from. The arithmetic behind
+the vertex words is in the *Vertex engine specification*, sections *Number
+formats*, *Solver arithmetic*, *Lane arithmetic* and *Fit control*.
+
+Ports
+-----
+
+Every input is sampled, and every output changes, on the rising edge of its
+clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 12 46
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 962 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``trk_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - a track word is present
+   * - ``trk_tdata``
+     - in
+     - 96
+     - ``clk``
+     - track word
+   * - ``trk_tlast``
+     - in
+     - 1
+     - ``clk``
+     - last track word of the event
+   * - ``vtx_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - a vertex word is present
+   * - ``vtx_tdata``
+     - out
+     - 64
+     - ``clk``
+     - vertex word
+   * - ``vtx_tlast``
+     - out
+     - 1
+     - ``clk``
+     - last vertex word of the event
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 50 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - a frame byte is present
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ``ring_clk``
+     - frame byte
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - a forwarded frame byte is present
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ``ring_clk``
+     - forwarded frame byte
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - scan shift enable, low in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - resets come straight from the ports, low in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     - ``clk``
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - ``clk``
+     - scan chain outputs, low in functional mode until the chains are
+       stitched
+
+Both streams are AXI4-Stream without TREADY. The track stream's words are
+taken in every cycle in which ``trk_tvalid`` is high, with any gaps between
+them.
+
+Track stream
+------------
+
+An event is the sequence of words up to and including the word with
+``trk_tlast``. The first word of an event is t = 0 for that event. The
+track word's fields are in the specification, section *Track word*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - First word 864 cycles or more after the previous accepted event's
+       first word, or the first event after reset has been discarded
+     - Accepted. EVENTS counts it.
+   * - First word less than 864 cycles after the previous accepted event's
+       first word
+     - Dropped through its TLAST. DROP_EVENTS counts it and DROP_TRACKS
+       counts its words. One word with ``empty`` and ``dropped`` leaves at
+       its t = 1728, unless that cycle carries a word of the previous
+       accepted event or an earlier dropped word is still waiting.
+   * - 129th and later words of an accepted event
+     - Dropped and counted in DROP_TRACKS. The event's words carry
+       ``overflow``.
+   * - No TLAST by t = 863
+     - The event is closed at t = 863 and its words carry ``no_tlast``.
+       Words are then discarded through the next TLAST and counted in
+       DROP_TRACKS.
+   * - Words while ``rst_n`` is low, or before its synchronizer releases
+     - Ignored and not counted.
+   * - Words after a core reset has ended
+     - Discarded through the next TLAST, including a word with TLAST in the
+       first cycle after release, and counted in DROP_TRACKS. The event
+       after that TLAST is accepted.
+
+Vertex stream
+-------------
+
+Each accepted event gives one to four words in consecutive cycles from
+exactly t = 1728, with ``vtx_tlast`` on the last. An event without a vertex
+gives one word with ``empty``. A dropped event's word stands alone with
+``vtx_tlast`` set. ``vtx_tvalid``, ``vtx_tlast`` and ``vtx_tdata`` are low
+in every other cycle, throughout a core reset and until the first event
+after it. The word's fields are in the specification, section *Vertex
+word*.
+
+Register ring
+-------------
+
+The ring is a daisy chain of nodes on ``ring_clk``, one per engine. The
+host sends frames into the first node's ``ring_in`` and receives them from
+the last node's ``ring_out``.
+
+Frames
+~~~~~~
+
+A frame is exactly seven consecutive valid bytes, followed by at least one
+idle cycle (``ring_in_valid`` low).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Byte
+     - Field
+     - Meaning
+   * - 0
+     - hop count
+     - the node that receives 0 performs the access
+   * - 1
+     - command
+     - bit 0: 1 for a write, 0 for a read. Bits 5 to 1: forwarded
+       unchanged. Bit 6: done. Bit 7: refused.
+   * - 2
+     - address
+     - register address
+   * - 3 to 6
+     - data
+     - register value, least significant byte first
+
+Each node forwards every legal frame exactly eight ring cycles after it
+received it, with the hop count decremented by one (modulo 256). A frame
+whose run of valid bytes is shorter or longer than seven is discarded
+whole and never forwarded. A node that leaves reset in the middle of a run
+of valid bytes discards input up to the next idle cycle.
+
+The node that receives a hop count of 0 performs the access. It sets the
+done bit if the access was performed, or the refused bit if it was not,
+and leaves the other bit as received. A read replaces the four data bytes
+with the register's value, or with zero when it is refused. A write
+forwards its data bytes unchanged. Other nodes forward bytes 1 to 6
+unchanged. Frames that arrive while ``ring_rst_n`` is low, or before its
+synchronizer releases, are discarded, and ``ring_out_valid`` is low then.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 8 8 12 46
+
+   * - Addr
+     - Name
+     - Access
+     - Bits
+     - Default
+     - Function
+   * - 0x00
+     - CUT
+     - rw
+     - 18
+     - 144
+     - chi-square cut, LSB 2^-4 (default 9.0)
+   * - 0x01
+     - VTX_CAP
+     - rw
+     - 3
+     - 4
+     - most vertices per event, used as min(max(value, 1), 4)
+   * - 0x02
+     - FIT_CAP
+     - rw
+     - 4
+     - 14
+     - most fits per event, used as max(value, 1)
+   * - 0x03
+     - MIN_TRACKS
+     - rw
+     - 8
+     - 2
+     - fewest tracks per vertex, used as max(value, 2)
+   * - 0x04
+     - FIT_BUDGET
+     - rw
+     - 10
+     - 824
+     - fit window in cycles, used as min(value, 824)
+   * - 0x08
+     - COMMIT
+     - rw
+     - 1
+     - 0
+     - a write starts a commit. Reads give 1 while a commit is pending.
+   * - 0x09
+     - SNAPSHOT
+     - rw
+     - 1
+     - 0
+     - a write starts a counter snapshot. Reads give 1 while it is pending.
+   * - 0x0A
+     - STATUS
+     - r
+     - 3
+     - 0
+     - bit 0: core in reset; bit 1: commit pending; bit 2: snapshot pending
+   * - 0x10
+     - EVENTS
+     - r
+     - 32
+     - 0
+     - accepted events
+   * - 0x11
+     - TRACKS
+     - r
+     - 32
+     - 0
+     - accepted track words
+   * - 0x12
+     - DROP_EVENTS
+     - r
+     - 32
+     - 0
+     - early events dropped
+   * - 0x13
+     - DROP_TRACKS
+     - r
+     - 32
+     - 0
+     - track words dropped or discarded
+   * - 0x14
+     - BUDGET_STOPS
+     - r
+     - 32
+     - 0
+     - events that ended with the ``budget`` flag
+   * - 0x15
+     - FITS
+     - r
+     - 32
+     - 0
+     - fits started
+   * - 0x16
+     - MAX_EVENT_CYCLES
+     - r
+     - 32
+     - 0
+     - the most fit cycles of one event (``event_cycles``)
+   * - 0x17
+     - MAX_LOOP_CYCLES
+     - r
+     - 32
+     - 0
+     - the longest strip loop seen, from a pass's last read to the next
+       pass's first read
+
+Writable registers store the bits shown and read back as written. The
+bits above them read as zero. A read of any other address gives zero with
+done set. A write to a read-only or unused address is ignored with done
+set. Registers 0x00 to 0x04 are the configuration registers.
+
+The counters live in the core, count from the core reset and wrap at
+2^32. You read them from the snapshot registers, after a snapshot.
+
+Accesses that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Write to a configuration register while a commit is pending
+     - Refused. The register keeps its value.
+   * - Write to COMMIT while a commit is pending, or while the core is in
+       reset
+     - Refused. No new commit starts.
+   * - Write to SNAPSHOT while a snapshot is pending, or while the core is
+       in reset
+     - Refused.
+   * - Read of a counter while a snapshot is pending, or while the core is
+       in reset
+     - Refused, with zero data.
+   * - Read of a counter while it counts
+     - Gives the value at the last snapshot. A count in the snapshot's
+       capture cycle appears in the next snapshot.
+   * - Commit against fit start
+     - The core copies staging to active at each fit start (t = 896). A
+       capture into staging in the same cycle as a fit start is used from
+       the next event's fit start. A commit is pending for about 4 ring
+       cycles.
+   * - Ring reset while a commit is pending
+     - The commit may or may not reach staging. The ring leaves reset with
+       no commit pending and with default registers, and the core keeps
+       its active configuration. Commit again after a ring reset.
+   * - Ring reset with no commit pending, after any number of commits
+     - The core keeps its active and staging configuration. The reset
+       returns the request toggle to zero, and the core follows it without
+       a capture.
+   * - Core reset
+     - The core's staging and active configuration return to the defaults
+       and the counters to zero. When the core leaves reset, the ring
+       starts a commit by itself, so the core takes the ring registers as
+       they stand, including writes not yet committed, for the next fit
+       start.
+   * - Frame cut by a ring reset
+     - Discarded. The node discards input up to the next idle cycle after
+       the reset ends.
+   * - Back-to-back frames
+     - Each is forwarded eight cycles after it arrived, with the same
+       spacing.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Reset
+     - Minimum length
+     - Outcome
+   * - ``rst_n`` alone
+     - 80 ``clk`` cycles
+     - Events in flight are dropped, ``vtx_tvalid`` stays low, track words
+       are ignored until the synchronizer releases, counters and core
+       configuration return to zero and defaults, ring registers are kept.
+       The ring shows STATUS bit 0 and refuses counter reads and commits.
+   * - ``ring_rst_n`` alone
+     - 4 ``ring_clk`` cycles
+     - Ring registers return to their defaults, frames in flight are
+       discarded, ``ring_out_valid`` stays low. The core keeps running on
+       its active configuration.
+   * - Both
+     - both lengths
+     - Both outcomes. The core takes the default configuration from the
+       ring's automatic commit.
+
+Each reset asserts asynchronously and is released by its synchronizer two
+cycles of its clock after the port rises. An access in the first cycle
+after release is handled as in normal operation: a track word there is
+discarded as the start of the discard period, and a ring byte there starts
+a frame only if the previous cycle was idle.
+
+Scan and test
+-------------
+
+In functional mode, ``scan_en`` and ``test_mode`` are low. In shift mode,
+``scan_en`` is high, ``test_mode`` is high, and one tester clock at 100 MHz
+drives ``clk`` and ``ring_clk``. Eight chains run from ``scan_in[i]`` to
+``scan_out[i]``.
