@@ -137,8 +137,8 @@ track word's fields are in the specification, section *Track word*.
        first word
      - Dropped through its TLAST. DROP_EVENTS counts it and DROP_TRACKS
        counts its words. One word with ``empty`` and ``dropped`` leaves at
-       its t = 1728, unless that cycle carries a word of the previous
-       accepted event or an earlier dropped word is still waiting.
+       its t = 1728, unless the dropped word of an earlier early event is
+       still waiting, up to and including the cycle in which it leaves.
    * - 129th and later words of an accepted event
      - Dropped and counted in DROP_TRACKS. The event's words carry
        ``overflow``.
@@ -242,7 +242,7 @@ Registers
      - rw
      - 4
      - 14
-     - most fits per event, used as max(value, 1)
+     - most fits per event, used as min(max(value, 1), 14)
    * - 0x03
      - MIN_TRACKS
      - rw
@@ -254,7 +254,7 @@ Registers
      - rw
      - 10
      - 824
-     - fit window in cycles, used as min(value, 824)
+     - fit window in cycles. Values of 656 and above allow all 14 fits.
    * - 0x08
      - COMMIT
      - rw

@@ -61,9 +61,12 @@ A first word is accepted as a new event only if no event has been accepted
 since the core reset, or if it arrives at least 864 cycles after the
 previous accepted event's first word. An early event is dropped through its
 TLAST and counted. It gets one word flagged as dropped at its own t = 1728,
-unless that cycle falls inside the previous accepted event's output, or a
-dropped word of an earlier early event is still waiting. In both of those
-cases it is only counted.
+unless the dropped word of an earlier early event is still waiting, in which
+case it is only counted. One waiting word is enough, because early events
+are a fault of the sender. The dropped word never meets the previous event's
+output: an event with n vertex words has at least 2n tracks, so an early
+event starts at least 2n cycles after it and its word leaves after that
+output.
 
 After a core reset, and after an event closed at t = 863 without TLAST,
 ingest discards words through the next TLAST, so that the tail of a cut

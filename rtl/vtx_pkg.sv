@@ -23,7 +23,6 @@ package vtx_pkg;
   localparam int LAST_WORD_TIME = 863;
   localparam int FIT_START_TIME = 896;
   localparam int OUTPUT_TIME = 1728;
-  localparam int MAX_BUDGET = 824;
 
   // Fit schedule, in core cycles
   localparam int FIRST_READ_DELAY = 16;
