@@ -51,12 +51,12 @@ package vtx_pkg;
     logic [9:0] fit_budget;
   } config_t;
 
-  localparam config_t CONFIG_DEFAULT = '{
-    cut: CUT_DEFAULT,
-    vtx_cap: VTX_CAP_DEFAULT,
-    fit_cap: FIT_CAP_DEFAULT,
-    min_tracks: MIN_TRACKS_DEFAULT,
-    fit_budget: FIT_BUDGET_DEFAULT
+  localparam config_t CONFIG_DEFAULT = {
+    CUT_DEFAULT,
+    VTX_CAP_DEFAULT,
+    FIT_CAP_DEFAULT,
+    MIN_TRACKS_DEFAULT,
+    FIT_BUDGET_DEFAULT
   };
 
   // Lane record fields
