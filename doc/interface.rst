@@ -403,14 +403,21 @@ Resets
        its active configuration.
    * - Both
      - both lengths
-     - Both outcomes. The core takes the default configuration from the
-       ring's automatic commit.
+     - Both outcomes. The core runs on the default configuration, either
+       from its own reset or from the ring's automatic commit if the ring
+       leaves reset first.
 
 Each reset asserts asynchronously and is released by its synchronizer two
 cycles of its clock after the port rises. An access in the first cycle
 after release is handled as in normal operation: a track word there is
 discarded as the start of the discard period, and a ring byte there starts
 a frame only if the previous cycle was idle.
+
+The ring learns of a core reset through a synchronizer, 2 to 3 ring cycles
+after ``rst_n`` falls. A counter read that is answered in that window can
+return the last snapshot, zeros or a mixture of the two, and STATUS bit 0
+lags by the same time. Read counters only when STATUS bit 0 has been low
+for a whole frame.
 
 Scan and test
 -------------

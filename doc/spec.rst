@@ -98,8 +98,11 @@ i mod 8, slot i div 8.
    * - Sorter
      - ``vtx_sorter``
      - Takes one candidate per lane per cycle, keeps the running worst
-       active track, holds the active and assigned masks, counts active
-       and seed tracks, and compares the worst against the cut.
+       active track, holds the active mask and the seed mask (the stripped
+       tracks not yet solved as a vertex), counts active and seed tracks,
+       and compares the worst against the cut. A track's vertex follows
+       from these two masks at each decision, and no output reports it, so
+       no separate assignment mask is stored.
    * - Accumulate and downdate
      - ``vtx_accum``
      - Holds the fit sums and seed sums (nine terms of 36 bits each), reads
@@ -578,7 +581,7 @@ the core running on its last committed configuration.
 
 Minimum reset lengths:
 
-- ``rst_n``: 80 core cycles (77 ns). This covers the core synchronizer
+- ``rst_n``: 80 core cycles (83.2 ns). This covers the core synchronizer
   (2 cycles), the clock gate latency (1 cycle) and the ring's synchronizer
   of the core reset status (3 ring cycles, 60 ns).
 - ``ring_rst_n``: 4 ring cycles (80 ns). This covers the ring synchronizer
