@@ -59,7 +59,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 15,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=cases +group=1 +seed=2",

@@ -31,3 +31,41 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement, so the RTL ties scan_out low and leaves scan_in unread"
+
+# Crossings between clk and ring_clk
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "ring_rst_n"]
+reason = "in shift mode test_mode takes each reset straight from its port, and the tester holds it static"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "ring_rst_n"]
+reason = "each reset asserts asynchronously and is released by its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_reset.second_stage*", "ring_reset.second_stage*"]
+reason = "each domain's reset status reaches the other side through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring.commit_request*", "ring.snapshot_request*"]
+reason = "commit and snapshot requests are toggles of a four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring.core.commit_handshake.acknowledge*", "ring.core.snapshot_handshake.acknowledge*"]
+reason = "acknowledge toggles of the four-phase handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring.registers*"]
+reason = "the ring holds its registers while a commit is pending, and the core captures them two cycles after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring.core.snapshot*"]
+reason = "the snapshot is loaded before the acknowledge toggles and held until the next request, and the ring reads it only after the synchronized acknowledge"
