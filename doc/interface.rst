@@ -354,6 +354,10 @@ Accesses that meet
    * - Read of a counter while it counts
      - Gives the value at the last snapshot. A count in the snapshot's
        capture cycle appears in the next snapshot.
+   * - Ring reset with no snapshot pending
+     - The snapshot registers keep their values. The reset returns the
+       snapshot request toggle to zero, and the core follows it without a
+       capture, so a counter read after the reset gives the last snapshot.
    * - Commit against fit start
      - The core copies staging to active at each fit start (t = 896). A
        capture into staging in the same cycle as a fit start is used from

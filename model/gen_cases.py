@@ -165,6 +165,39 @@ def pair_at(source, heights):
     return [source.track((source.uniform(-819, 819), source.uniform(-819, 819), z)) for z in heights]
 
 
+def short_directions(source, count):
+    # Scale each transverse direction down to about a tenth of a unit vector, with cot_theta zero,
+    # so that the transverse and longitudinal weights are alike. Azimuths stay within the first
+    # quadrant, which correlates the x and y terms strongly.
+    length = source.uniform(1400, 1900)
+    words = []
+    for _ in range(count):
+        a = source.uniform(2000, 4096)
+        b = source.uniform(2000, 4096)
+        norm = isqrt_round(a * a + b * b)
+        sign = 1 - 2 * source.below(2)
+        cos_phi = sign * divide_round(a * length, norm)
+        sin_phi = sign * divide_round(b * length, norm)
+        words.append(track_word(cos_phi, sin_phi, 0, source.uniform(-40, 40), source.uniform(-8, 8), 0, 0))
+    return words
+
+
+def normalized_matrix(words):
+    sums = model.ZERO_SUMS
+    for word in words:
+        sums = model.add_terms(sums, model.weight_terms(model.lane_record(word)))
+    shift = (sums[0] | sums[3] | sums[5]).bit_length() - 22
+    return [model.sat(model.sh(value, shift), 24) for value in sums[:6]]
+
+
+def near_isotropic(words):
+    # Keep first fits whose normalized a00 lies in the top 15% of its range, whose a22 is at least
+    # 0.8 of a00 and a11, and whose x-y correlation is at least 0.85 in magnitude
+    a00, a01, _, a11, _, a22 = normalized_matrix(words)
+    return (20 * a00 >= 17 << 22 and 5 * a22 >= 4 * max(a00, a11)
+            and 400 * a01 * a01 >= 289 * a00 * a11)
+
+
 def burst(source, start, count):
     # Send tracks mostly in consecutive cycles, with a short gap now and then
     cycles = [start]
@@ -511,6 +544,21 @@ def edge_config_limits():
     return case
 
 
+def edge_short_directions():
+    case = Case("edge_short_directions",
+                "Track words with short transverse directions, whose near-isotropic fits take the solver's "
+                "determinant products to 2^43 and above.")
+    for number in range(4):
+        start = START + number * SLOT
+
+        def build(source):
+            return short_directions(source, source.uniform(10, 100))
+
+        tracks = case.search(build, {"singular": 0}, 500 + 100 * number, near_isotropic)
+        case.event(start, tracks, claims={"singular": 0})
+    return case
+
+
 CASES = (
     workload,
     edge_idle_slot,
@@ -536,6 +584,7 @@ CASES = (
     edge_min_tracks,
     edge_cut_changed,
     edge_config_limits,
+    edge_short_directions,
 )
 
 

@@ -982,12 +982,16 @@ module vtx_engine_tb;
       end
     end
 
+    // A snapshot that has settled survives the reset, and one in flight may or may not be taken
+    if (snapshot_view != VIEW_NO) begin
+      for (int i = 0; i < 8; i++) begin
+        snapshot_known[i] = 1'b0;
+      end
+    end
+
     shadow = default_settings();
     commit_view = VIEW_NO;
     snapshot_view = VIEW_NO;
-    for (int i = 0; i < 8; i++) begin
-      snapshot_known[i] = 1'b0;
-    end
   endfunction
 
   function automatic void ring_reset_rise();
@@ -1941,7 +1945,7 @@ module vtx_engine_tb;
       1: names = '{"edge_one_track", "edge_two_tracks", "edge_two_distant_tracks", "edge_duplicate_tracks",
                    "edge_full_event", "edge_overflow", "edge_stale_buffer", "edge_sparse_alternate"};
       2: names = '{"edge_sparse_spread", "edge_idle_slot", "edge_missing_tlast", "edge_early_event",
-                   "edge_early_adjacent", "edge_min_tracks", "edge_cut_changed"};
+                   "edge_early_adjacent", "edge_min_tracks", "edge_cut_changed", "edge_short_directions"};
       3: names = '{"edge_fit_cap", "edge_fit_cap_one", "edge_cap_and_budget", "edge_budget_stop",
                    "edge_budget_no_fit", "edge_vtx_cap_1", "edge_vtx_cap_2", "edge_config_limits"};
       default: fail($sformatf("no case group %0d", group));
@@ -2120,33 +2124,38 @@ module vtx_engine_tb;
   endtask
 
   // Events whose first decision lies on the cut
-  // The worst track of the first fit is moved into each lane in turn, and CUT is set to its
-  // chi-square or one below, so that an error of one LSB in that lane changes the decision.
+  // The worst track of the first fit is moved into each lane in turn, and the event is sent twice,
+  // with CUT at its chi-square and one below, so that an error of one LSB either way in that lane
+  // changes one of the two decisions.
   task automatic cut_edge_events();
+    logic [95:0] words [$];
     longint start;
+    longint chi2;
+    int worst;
     progress("events with the first decision on the cut");
-    for (int i = 0; i < 16; i++) begin
-      logic [95:0] words [$];
+    for (int i = 0; i < 32; i++) begin
       int lane;
       logic [95:0] moved;
       settings_t settings;
-      longint chi2;
       longint cycle;
-      int worst;
 
       // Draw a regular first fit of 16 to 128 tracks without a far outlier
-      lane = i % 8;
-      do begin
-        random_event(words);
-        vtx_reference_pkg::first_worst(words, worst, chi2);
-      end while (worst < 0 || words.size() < 16 || words.size() > MAX_TRACKS || chi2 < 1 || chi2 >= 20000);
+      lane = (i / 2) % 8;
+      if (i % 2 == 0) begin
+        do begin
+          random_event(words);
+          vtx_reference_pkg::first_worst(words, worst, chi2);
+        end while (worst < 0 || words.size() < 16 || words.size() > MAX_TRACKS || chi2 < 1 || chi2 >= 20000);
 
-      // Move the worst track into the lane and set the cut
-      moved = words[worst];
-      words[worst] = words[lane];
-      words[lane] = moved;
-      vtx_reference_pkg::first_worst(words, worst, chi2);
-      settings = with_setting(default_settings(), 0, 32'(((i / 8 + seed) % 2 == 0) ? chi2 : chi2 - 1));
+        // Move the worst track into the lane
+        moved = words[worst];
+        words[worst] = words[lane];
+        words[lane] = moved;
+        vtx_reference_pkg::first_worst(words, worst, chi2);
+      end
+
+      // Set the cut on either side
+      settings = with_setting(default_settings(), 0, 32'((i % 2 == 0) ? chi2 : chi2 - 1));
       apply_settings(settings, "cut edge");
 
       // Send the event once the commit has settled
@@ -2154,8 +2163,8 @@ module vtx_engine_tb;
       probe_start[start] = 1'b1;
       reference_event[start] = 1'b1;
       cycle = start;
-      foreach (words[i]) begin
-        send_word(cycle, words[i], i == words.size() - 1);
+      foreach (words[k]) begin
+        send_word(cycle, words[k], k == words.size() - 1);
         cycle = cycle + 1;
       end
       progress($sformatf("cut edge: %0d tracks, worst track %0d in lane %0d at %0d, CUT %0d", words.size(), worst, lane,
@@ -2405,6 +2414,7 @@ module vtx_engine_tb;
     longint start;
     longint fall;
     longint release_at;
+    int snapshots;
     bit done;
     bench_start();
     send_flush(core_cycle + 4);
@@ -2514,17 +2524,43 @@ module vtx_engine_tb;
     end
 
     // Odd and even snapshot counts
-    for (int snapshots = 1; snapshots <= 2; snapshots++) begin
-      for (int i = 0; i < snapshots; i++) begin
+    // After an odd count the reset returns the snapshot request from one to zero. The core must
+    // follow that toggle without a capture, so the counters read as at the last snapshot although
+    // an event has been counted since.
+    snapshots = 0;
+    for (int parity = 1; parity >= 0; parity--) begin
+      logic [31:0] last_snapshot [2];
+      logic [31:0] after_reset [2];
+      longint event_first;
+      int snapshots_before;
+      do begin
         snapshot("ring reset");
-      end
+        snapshots = snapshots + 1;
+      end while (snapshots % 2 != parity);
+      snapshots_before = snapshots;
+      read_register(ADDR_COUNTER + EVENTS, last_snapshot[0]);
+      read_register(ADDR_COUNTER + TRACKS, last_snapshot[1]);
+      event_first = stream_event_after(FIT_START + 40);
+      wait_core_until(event_first + FIT_START + 20);
       fall = ring_cycle + 3;
       ring_reset_at(fall, RING_RESET_CYCLES);
       wait_ring_until(fall + RING_RESET_CYCLES + 3);
+      snapshots = 0;
+      read_register(ADDR_COUNTER + EVENTS, after_reset[0]);
+      read_register(ADDR_COUNTER + TRACKS, after_reset[1]);
+      if (after_reset[0] != last_snapshot[0] || after_reset[1] != last_snapshot[1]) begin
+        fail($sformatf("EVENTS and TRACKS read %0d and %0d after a ring reset, not %0d and %0d as at the last snapshot",
+                       after_reset[0], after_reset[1], last_snapshot[0], last_snapshot[1]));
+      end
       snapshot("ring reset");
+      snapshots = 1;
       read_register(ADDR_COUNTER + EVENTS, value);
+      if (value == last_snapshot[0]) begin
+        fail("no event was counted between the snapshots around a ring reset");
+      end
+      progress($sformatf("ring reset after a snapshot count of %0d kept EVENTS at %0d, a new snapshot gives %0d",
+                         snapshots_before, last_snapshot[0], value));
     end
-    progress("snapshots after ring resets passed");
 
     stop_probe_stream();
     check_counters("ring reset");

@@ -1,0 +1,336 @@
+Verification
+============
+
+The vertex engine is verified at its ports against the reference model in
+``model/vtx_model.py``, which follows the *Vertex engine specification* bit
+for bit. The model writes the test cases in ``tests/cases``, and the
+self-checking testbench ``tb/vtx_engine_tb.sv`` plays them into the RTL,
+adds generated traffic of its own, and checks every output in every cycle.
+
+Testbench
+---------
+
+The testbench drives both clocks (``clk`` at 1.0395 ns, ``ring_clk`` at
+20 ns with a phase that differs between runs), both resets, the track stream
+and the register ring. A host model sends ring frames and collects the
+answers, and ``tb/vtx_ring_node_model.sv`` stands in for a second engine
+when the ring has two nodes. The testbench predicts every output from the
+specification and stops at the first difference:
+
+- The vertex stream is compared in every core cycle. A cycle without a
+  vertex word must show ``vtx_tvalid``, ``vtx_tlast`` and ``vtx_tdata`` all
+  low.
+- Vertex words of model cases come from the case file. Vertex words of
+  generated events come from ``tb/vtx_reference_pkg.sv``, which holds the
+  model's arithmetic and fit control in SystemVerilog. Both are checked
+  against each other wherever a case is played.
+- Every byte that the engine forwards on the ring is compared with the frame
+  it received: the hop count decremented, the done or refused bit, and the
+  read data.
+- The counters are read through a snapshot after each case and each test
+  section, and compared with counts that the testbench keeps from the
+  stream.
+- Where the specification leaves an outcome open (a commit cut by a ring
+  reset, a counter read while the core reset status crosses), the testbench
+  accepts each allowed outcome and follows whichever the engine chose.
+
+A run passes when its last line is ``BENCH PASS``. Each run arms a watchdog
+of 40 us to 250 us of simulated time, and a run that reaches it fails.
+Progress lines (``tb: <time> us <step>``) tell you where a run is.
+
+You run all twelve runs with:
+
+.. code-block:: text
+
+   signoff run signoff/vtx_engine.toml --only design,bench
+
+Each run's log and the command that repeats it lie beside each other in the
+run folder. A run takes the plusargs in the table below, and
+``+period_ns=1.0395`` is added last. The twelve runs together take about
+12 s of wall time.
+
+Runs
+~~~~
+
+The last column names the items of the *Design review* that each run
+covers. The output checker of every run covers O5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Plusargs
+     - What the run checks
+     - Review items
+   * - ``+test=workload``
+     - The ``workload`` case after both resets: ten events at the 864-cycle
+       spacing with pile-up of one to four vertices and outliers, two of
+       them 128-track events that reach 14 fits. It measures the latency
+       from each first track word to its first vertex word and prints the
+       figures below.
+     - B5, M1
+   * - ``+test=cases +group=1 +seed=2``
+     - Cases ``edge_one_track``, ``edge_two_tracks``,
+       ``edge_two_distant_tracks``, ``edge_duplicate_tracks``,
+       ``edge_full_event``, ``edge_overflow``, ``edge_stale_buffer`` and
+       ``edge_sparse_alternate``. Then 24 generated events of 1 to 131
+       tracks, some of raw words and duplicated tracks, under configurations
+       committed between them. Last, 16 events whose first decision lies on
+       the cut, two with the worst track in each lane, each sent twice with
+       CUT at the worst chi-square and one below it.
+     - O1, O2, O3, E5
+   * - ``+test=cases +group=2 +seed=3``
+     - Cases ``edge_sparse_spread``, ``edge_idle_slot``,
+       ``edge_missing_tlast``, ``edge_early_event``,
+       ``edge_early_adjacent``, ``edge_min_tracks``, ``edge_cut_changed``
+       and ``edge_short_directions``, then generated and cut-edge events as
+       in group 1.
+     - O1, E1, E4, E5
+   * - ``+test=cases +group=3 +seed=4``
+     - Cases ``edge_fit_cap``, ``edge_fit_cap_one``,
+       ``edge_cap_and_budget``, ``edge_budget_stop``,
+       ``edge_budget_no_fit``, ``edge_vtx_cap_1``, ``edge_vtx_cap_2`` and
+       ``edge_config_limits``, then generated and cut-edge events.
+     - O4, M1
+   * - ``+test=config +seed=5``
+     - 27 configurations, each written and committed at its own phase of
+       the event timeline (t = 100 to 1700) and seen in the next two events.
+       Then early events against the 864-cycle spacing, and events without
+       TLAST in both event buffers.
+     - E1, E4
+   * - ``+test=core_reset +seed=6``
+     - A core reset after random traffic, with the workload sent from the
+       first cycle after release. Core resets in mid-event, during an
+       output and released on a TLAST word. A long core reset with STATUS,
+       a refused counter read, a refused commit and snapshot, and an
+       uncommitted CUT read during it. A minimum reset with an uncommitted
+       MIN_TRACKS that the automatic commit must deliver.
+     - E3, E4, G2
+   * - ``+test=ring_reset +seed=7``
+     - Register defaults after a ring reset. A ring reset in each of 15
+       byte positions of a frame, and a frame run across the release. A
+       commit cut by a ring reset. Ring resets after an odd and an even
+       number of commits, which must keep the core's configuration, and
+       after an odd and an even number of snapshots, which must keep the
+       counters as at the last snapshot.
+     - E2, E3, G2
+   * - ``+test=commit_reset +seed=8``
+     - A commit transfer frozen by holding the core clock, with a core reset
+       and then a ring reset placed in each of 16 core cycles of it. A ring
+       reset in each ring cycle of a commit frame. Both resets together at
+       their minimum lengths after random traffic, three times.
+     - E1, E3
+   * - ``+test=snapshot_reset +seed=9``
+     - As ``commit_reset`` for the counter snapshot, each followed by a
+       snapshot and a counter read.
+     - E3
+   * - ``+test=ring +seed=10``
+     - Register defaults, unused addresses, writes and reads of every
+       register with its width, ignored writes to read-only addresses, done
+       and refused bits as received, frames for other nodes, back-to-back
+       frames, frames of 1 to 15 bytes, accesses in each cycle of a frozen
+       commit transfer, and counter reads while the counters count.
+     - E1, E2
+   * - ``+test=chain +position=0 +seed=11``
+     - A two-node ring with the engine first: accesses to both nodes,
+       frames past both, back-to-back frames and a commit through the chain
+       seen at the vertex stream.
+     - G1
+   * - ``+test=chain +position=1 +seed=12``
+     - As above with the engine second.
+     - G1
+
+Figures
+~~~~~~~
+
+The workload run prints these figures, which sign-off collects as
+``bench_event_cycles``, ``bench_strip_loop_cycles`` and
+``bench_latency_cycles``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Figure
+     - Value
+     - Specification
+   * - ``event_cycles``
+     - 656
+     - A full event of 14 fits spends 656 of its 824-cycle budget.
+   * - ``strip_loop_cycles``
+     - 32
+     - At most 36 cycles, and the design takes exactly 32.
+   * - ``latency_cycles``
+     - 1728
+     - Exactly 1,728 cycles to the first vertex word.
+
+Model check
+-----------
+
+You check the model and the committed cases with:
+
+.. code-block:: text
+
+   python3 model/gen_cases.py --check
+
+It regenerates every case in memory from the model, compares it with the
+file in ``tests/cases``, reads the file back as the testbench does, and
+checks each case's claims (track counts, fits, vertices, flags and counter
+totals). It then fits 60 clean single-vertex events of 20 to 60 tracks and
+compares the first vertex with the generated vertex, and the fixed-point
+solve with an exact rational solve of the same sums. It exits non-zero on
+any difference. The last run printed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Result
+     - Limit
+   * - Cases regenerated and read back
+     - 25 of 25, 71,480 stream cycles
+     - every case equal to its file
+   * - First vertex against the generated vertex (x, y, z)
+     - 21, 29, 411 um
+     - 60, 60, 750 um
+   * - First solve against the exact solve (x, y, z)
+     - 0.58, 0.49, 12.99 LSB
+     - 1, 1, 32 LSB of 2^-4 u
+
+To see how the model fits one case, replay it with
+``python3 model/vtx_model.py tests/cases/NAME.hex --trace``. After you
+change the generator, ``python3 model/gen_cases.py`` writes the cases again.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic,
+each one bit of an operator, condition, constant or register inverted or
+stuck, and counts a mutant as caught when some run fails or hangs with it.
+You run it with:
+
+.. code-block:: text
+
+   signoff run signoff/vtx_engine.toml --only lock,design,bench,mutants
+
+The last run caught 27 of 30 over all modules (bar 26) and 18 of 20 in
+control logic (bar 14). The table lists the mutants that the testbench
+did not catch before the tests named in it were added. Three are now
+caught, and five cannot change any output under any input that the
+specification allows. Those five stay survivors, because the proof that
+sign-off tries on each survivor does not finish within its time limit on
+this design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 12
+     - ``vtx_solver_compressor.sv`` line 31, group 0 of the solver's product
+       adder: bit 45 of the last level's sum row inverted in its carry term
+     - Caught by ``edge_short_directions`` (``test=cases +group=2``). The
+       fault changes the group's total by 2^46 only for one pattern of the
+       rows at bit 45, which needs the second or third determinant product
+       (A'01 C'01 or A'02 C'02) to reach about 2^42 in magnitude. Track
+       words with unit directions never get there, because their
+       transverse weight exceeds the longitudinal one by about 2^8, so the
+       normalized A'22 stays near 2^14. The case's track words have
+       transverse directions of about a tenth of a unit vector and
+       azimuths in one quadrant. The generator keeps events whose first fit
+       has A'00 in the top 15% of its range, A'22 of at least 0.8 of A'00
+       and A'11, and an x-y correlation of 0.85 or more. The run fails at
+       the second event's first vertex word.
+   * - 100
+     - ``vtx_ring_handshake.sv`` line 35, snapshot handshake: the ring reset
+       status ignored
+     - Caught by ``test=ring_reset``. A ring reset after an odd number of
+       snapshots returns the snapshot request from one to zero, and the
+       mutant takes that toggle as a snapshot. The run counts an event
+       after the last snapshot, resets the ring and reads EVENTS and TRACKS
+       without a new snapshot, which must still give the last snapshot's
+       values. The testbench now keeps a settled snapshot's values across
+       a ring reset, so every counter read after one is checked.
+   * - 21
+     - ``vtx_lane.sv`` line 100: bit 2 of lane 2's transverse residual
+       stuck at 0
+     - Caught by the cut-edge events (``test=cases +group=2`` and
+       ``+group=3``). A generated event had caught it by chance, and it
+       survived once a new case moved the random stream. Each cut-edge
+       event is now sent with CUT on both sides of its worst chi-square,
+       so an error of one LSB in either direction in the worst track's
+       lane changes a decision.
+   * - 14
+     - ``vtx_clock_gate.sv`` line 9, the ingest conversion gate: enable
+       stuck at 1
+     - Cannot be reached. The gate opens for a taken word and stays open
+       while any taken word is in the conversion pipeline, so every stage
+       register that a memory write or an ingest sum reads was loaded in
+       the same cycles whether the clock is gated or not. With the enable
+       at 1 the stages also load while nothing is in flight, which changes
+       only the memories' write address and data pins while their write
+       enables are low. The gate saves power only.
+   * - 20
+     - ``vtx_solver.sv`` line 29, the leading-one tree of the diagonal:
+       the OR of bits 3 and 2 inverted
+     - Cannot be reached. The inverted node decides the bit length only
+       when the diagonal (A00 OR A11 OR A22) is below 16. The solver starts
+       only on the sums of at least one track, and every track adds at
+       least 64 to A22 (4096 rounded by at most 2^6), so the diagonal is
+       never below 64.
+   * - 23
+     - ``vtx_ingest_convert.sv`` line 38, the square of ``ntx``: bit 10 of
+       the running sum after the term of bits 1 and 6 stuck at 0
+     - Cannot be reached. ``ntx`` is s9, so its magnitude is at most 256,
+       and 256 has no other bit set. Up to that term the running sum holds
+       only the products of magnitude bits 0 and 1, which reach at most
+       1,009 (magnitude 255). Bit 10 of it is never set.
+   * - 98
+     - ``vtx_sorter.sv`` line 95: reset value of ``pair_valid`` inverted
+     - Cannot be reached. The mutant gives one extra valid cycle in the
+       sorter's merge stage in the second cycle after a core reset. Its
+       slot is 0, because the slot registers follow the cleared slot count
+       through the reset, so no decision can follow, and it only loads the
+       running worst and issues one weight read. Every pass sets the
+       running worst afresh from its first slot and issues its own weight
+       read for its final worst track, and no pass starts within 896 cycles
+       of a reset.
+   * - 102
+     - ``vtx_solver.sv`` line 186: the range test of the normalized b2
+       ignored
+     - Cannot be reached. Each track's b2 term is rnd(64 dz, 2 + 2 res_z)
+       and its A22 term is 4096 >> 2 res_z, so the magnitude of b2 is at
+       most 32 A22 for every dz in the s14 range. The sums keep that bound, and A22 is at
+       most the diagonal, so b2 shifted by sA + 5 stays below 2^22 and
+       never needs the clamp.
+
+For 20, 23 and 102 the bound was also checked numerically over the whole
+input range of the field concerned (every ``ntx``, every ``dz`` and
+``res_z``, and every diagonal below 2^16).
+
+Not yet run
+-----------
+
+These checks belong to the project's verification but have not been run on
+the current RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Check
+     - State
+   * - Gate-level simulation
+     - Not run. Sign-off runs the testbench on the synthesized and final
+       netlists from random and all-ones starts.
+   * - Coverage
+     - Not run. It starts at RTL freeze, with 90% of lines and branches.
+   * - Four-state reset simulation
+     - Not written. A short Icarus run must show that no control output is
+       unknown after reset.
+   * - Scan shift simulation
+     - Not written. It shifts a pattern through each of the eight chains
+       once the flow has stitched them.
