@@ -69,3 +69,9 @@ reason = "the ring holds its registers while a commit is pending, and the core c
 scheme = "qualified"
 from = ["ring.core.snapshot*"]
 reason = "the snapshot is loaded before the acknowledge toggles and held until the next request, and the ring reads it only after the synchronized acknowledge"
+
+# Scan
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch"]
+reason = "lockup latch between the core and ring parts of scan chain 7"
