@@ -75,9 +75,9 @@ event never starts a false one. Discarded words count as dropped tracks.
 Units
 -----
 
-``NUM_LANES`` is 8, chosen by the sizing rule in the run records. A pass
-reads every slot once and takes P = 16 cycles. Track i lives in lane
-i mod 8, slot i div 8.
+``NUM_LANES`` is 8. The first synthesis and placement records give the
+figures of that choice. A pass reads every slot once and takes P = 16
+cycles. Track i lives in lane i mod 8, slot i div 8.
 
 .. list-table::
    :header-rows: 1
@@ -655,7 +655,10 @@ on M7 straps. Macros join the grid by M5 straps across their M4 rails.
 Sizing
 ~~~~~~
 
-With about 7,000 um2 of standard cells and 4,032 um2 of macros (eight
-64x64 at 229.3 um2 and eight 128x64 at 275.2 um2), 52% utilization needs
-a core of about 21,200 um2, which is about 206 by 103 um. The run records
-give the measured area and the outline that follows from it.
+The first synthesis (run ``synth_1``) gives 13,071 um2 of standard cells and
+4,120 um2 of macros (eight 64x64 at 234 um2 and eight 128x64 at 281 um2, as
+the LEF draws them). At 52% utilization the core is 259.2 by 127.4 um and
+the die, with 2.16 um margins, 263.5 by 131.8 um. Each edge carries eight
+macros of 8.36 um width with seven equal channels between them, so every row
+segment beside a macro is longer than 14 um. The outline will be fixed at
+RTL freeze from the synthesis of the frozen RTL.
