@@ -73,9 +73,10 @@ Limits, errors and mode changes
        second write lands during the copy, so the core runs on half of each
        value.
      - Serious
-     - Four-phase handshake into a core staging copy. The ring refuses a
-       further commit and holds register writes until the acknowledge, and
-       staging is copied to the active configuration only at fit start.
+     - Four-phase handshake from a committed copy in the ring into a core
+       staging copy. The ring refuses a further commit until the
+       acknowledge, so the committed copy holds still during the transfer,
+       and staging is copied to the active configuration only at fit start.
      - ``test=config``, ``test=commit_reset``, ``test=cases``:
        ``edge_cut_changed``
    * - E2
@@ -224,3 +225,74 @@ Found while writing the reference model
        vertices leave in practice. The conflict is open with the customer.
      - ``test=workload`` (128-track events reach 14 fits and three
        vertices), ``test=cases``: ``edge_vtx_cap_1``, ``edge_vtx_cap_2``
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave five more
+cases. Each held for the plan as first written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - 40 tracks from one vertex and 2 unrelated fakes. The first vertex
+       strips both fakes, the 2-track seed is solved, its worst track is
+       above the cut, and no strip is allowed below the track minimum, so
+       the fakes leave as a good second vertex.
+     - Serious
+     - A vertex whose worst track is above the cut when no strip is allowed
+       is rejected: it gives no word, takes no vertex number and leaves its
+       tracks unassigned. A vertex closed at FIT_CAP or the budget while a
+       strip was wanted carries the ``unconverged`` flag.
+     - ``test=cases``: ``edge_rejected_vertex``, ``edge_unconverged``, and
+       the generated cut-edge events
+   * - R2
+     - With cut 100 committed, the host writes cut 40 and means to write
+       MIN_TRACKS before committing. A core reset in between made the core
+       fetch the ring registers as they stood, so it ran on a mixture that
+       was never committed.
+     - Serious
+     - The ring keeps a committed copy, loaded only by an accepted commit.
+       The core captures that copy, on a commit and on the transfer after
+       its own reset.
+     - ``test=core_reset`` (CUT 100 committed, CUT 40 written, core
+       reset), ``test=ring`` (write while a commit is pending),
+       ``test=ring_reset`` (committed copy after a ring reset)
+   * - R3
+     - With ``rst_n`` low, the host sends write, commit, write, write. The
+       commit cannot be acknowledged, and a plan that held writes until the
+       acknowledge had nowhere to keep the later writes.
+     - Serious
+     - Writes always land in the working registers. A commit that cannot be
+       taken is refused with the refused bit, and the committed copy does
+       not change.
+     - ``test=core_reset`` (the four frames during a core reset)
+   * - R4
+     - 8 tracks. Vertex 1 strips 4, and the 4 that remain are parallel, so
+       the next solve is singular and the vertex closes empty. A seed whose
+       active set came from the unassigned tracks would hold 8 tracks
+       against sums of 4.
+     - Serious
+     - A seed's active set is exactly the tracks of its sums, because the
+       sorter keeps the seed as its own mask. Tracks of a singular or
+       rejected vertex never enter a later fit.
+     - ``test=cases``: ``edge_singular_seed``
+   * - R5
+     - One tester source pulses ``clk`` and ``ring_clk`` together for
+       capture. The paths between the domains are timed as asynchronous in
+       ``func`` and shift with ``scan_en`` high, so no mode checks their
+       hold, and a capture can take a value that the other domain loads on
+       the same edge.
+     - Serious
+     - Capture pulses the two clocks in separate cycles, and ATPG treats
+       them as separately controlled capture clocks. The specification and
+       the integration notes state the rule.
+     - Not built yet: capture patterns come with ATPG, and the rule is in
+       the test plan of the integration notes

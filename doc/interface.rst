@@ -326,7 +326,9 @@ Registers
 Writable registers store the bits shown and read back as written. The
 bits above them read as zero. A read of any other address gives zero with
 done set. A write to a read-only or unused address is ignored with done
-set. Registers 0x00 to 0x04 are the configuration registers.
+set. Registers 0x00 to 0x04 are the configuration registers. A write lands
+in the working copy, which reads back. An accepted commit copies all five
+into the committed copy, and only the committed copy reaches the core.
 
 The counters live in the core, count from the core reset and wrap at
 2^32. You read them from the snapshot registers, after a snapshot.
@@ -340,11 +342,14 @@ Accesses that meet
 
    * - Case
      - Outcome
-   * - Write to a configuration register while a commit is pending
-     - Refused. The register keeps its value.
+   * - Write to a configuration register while a commit is pending, or
+       while the core is in reset
+     - Performed. The working copy takes the value. The committed copy is
+       unchanged, so the value takes effect with the next commit.
    * - Write to COMMIT while a commit is pending, or while the core is in
        reset
-     - Refused. No new commit starts.
+     - Refused, with the refused bit set. No new commit starts, and the
+       committed copy is unchanged.
    * - Write to SNAPSHOT while a snapshot is pending, or while the core is
        in reset
      - Refused.
@@ -374,9 +379,9 @@ Accesses that meet
    * - Core reset
      - The core's staging and active configuration return to the defaults
        and the counters to zero. When the core leaves reset, the ring
-       starts a commit by itself, so the core takes the ring registers as
-       they stand, including writes not yet committed, for the next fit
-       start.
+       starts a transfer of the committed copy by itself, so the core takes
+       the last committed configuration for the next fit start. Writes that
+       were not committed stay in the working copy and are not used.
    * - Frame cut by a ring reset
      - Discarded. The node discards input up to the next idle cycle after
        the reset ends.
@@ -402,9 +407,9 @@ Resets
        The ring shows STATUS bit 0 and refuses counter reads and commits.
    * - ``ring_rst_n`` alone
      - 4 ``ring_clk`` cycles
-     - Ring registers return to their defaults, frames in flight are
-       discarded, ``ring_out_valid`` stays low. The core keeps running on
-       its active configuration.
+     - Ring registers, working and committed, return to their defaults,
+       frames in flight are discarded, and ``ring_out_valid`` stays low.
+       The core keeps running on its active configuration.
    * - Both
      - both lengths
      - Both outcomes. The core runs on the default configuration, either

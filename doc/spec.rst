@@ -345,11 +345,18 @@ lowest index. At the fit's decision, with na active tracks:
   na - 1 >= kmin, the worst track is stripped: it leaves the active set and
   joins the seed, its terms are subtracted from the fit sums and added to
   the seed sums, and the next fit solves the same vertex again.
+- Otherwise, if the worst chi-square is above CUT, a strip would leave
+  fewer than kmin tracks, so the vertex is rejected. It gives no word and
+  does not count toward VTX_CAP, and its active tracks stay unassigned and
+  never join a seed.
 - Otherwise the vertex closes with the fit's result and ``ntrk`` = na. Its
   active tracks are assigned to it.
 
-After a vertex closes, the next vertex starts from the seed if fewer than
-VTX_CAP vertices have closed and the seed holds at least kmin tracks. The
+After a vertex closes or is rejected, the next vertex starts from the seed
+if fewer than VTX_CAP vertices have closed and the seed holds at least kmin
+tracks. The active set of a seed's first fit is exactly the set of tracks
+in the seed sums, so tracks of a singular or rejected vertex never enter a
+later fit. The
 seed then becomes the active set and the fit sums, and the seed is emptied.
 Otherwise the event ends. Tracks of a seed that is never solved stay
 unassigned.
@@ -362,7 +369,10 @@ fit k's decision asks for another fit (a strip or a seed), that fit is
 started only if k < FIT_CAP and fit k+1's decision falls inside the budget.
 If it is not started, no strip is made: the vertex being fitted closes with
 fit k's result, the event ends, and every word of the event carries the
-``fit_cap`` or the ``budget`` flag (``fit_cap`` takes precedence). The first
+``fit_cap`` or the ``budget`` flag (``fit_cap`` takes precedence). If the
+fit that was not started was a strip, the vertex's worst track is still
+above CUT, and its word also has ``unconverged`` set. A rejected vertex
+stays rejected when the seed after it is not started. The first
 fit is started only if it fits the budget; if it does not, the event gives
 one empty word with the ``budget`` flag.
 
@@ -485,8 +495,9 @@ Vertex word
      - ``overflow``
      - track words after the 128th were dropped
    * - 63
-     - reserved
-     - 0
+     - ``unconverged``
+     - the vertex closed at FIT_CAP or at the budget with its worst track
+       above CUT
 
 An empty or singular word has x, y and z zero. The empty word of an event
 without a vertex has ``ntrk`` and ``index`` zero. The flags in bits 58 to 62
@@ -592,19 +603,23 @@ Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Configuration crosses to the core by a four-phase toggle handshake. A ring
-write lands in the ring-side register. A commit toggles the request. The
-core synchronizes the request in two stages, captures the ring registers
-into its staging copy two cycles after it sees the toggle, and then toggles
-its acknowledge. The ring synchronizes the acknowledge and refuses a
-further commit, and writes to the five configuration registers, until it
-arrives. The core copies staging to active only at an event's fit start, so
+write lands in the ring's working registers, which read back. A commit
+copies the five working registers into the ring's committed copy and
+toggles the request. The core synchronizes the request in two stages,
+captures the committed copy into its staging copy two cycles after it sees
+the toggle, and then toggles its acknowledge. The ring synchronizes the
+acknowledge and refuses a further commit until it arrives, so the committed
+copy holds still while the core captures it. Writes to the working
+registers are always performed. The core copies staging to active only at an event's fit start, so
 an event never sees a half-written configuration.
 
 While the ring is in reset, the core follows the request toggle without
 capturing, so a reset toggle never reads as a commit. The core leaves reset
 with its request copy and acknowledge at zero. The ring sets its request to
-one when it sees the core leave reset, which makes the core capture a fresh
-copy whatever the number of earlier commits.
+one when it sees the core leave reset, which makes the core capture the
+committed copy whatever the number of earlier commits. A core reset
+therefore returns the core to the last committed configuration, never to
+writes that were not committed.
 
 Counters cross to the ring through a snapshot. A ring write to SNAPSHOT
 toggles a second request. The core copies every counter into its snapshot
@@ -620,6 +635,16 @@ core-domain flops fill the chains, and the ring-domain flops sit at the
 tail of chain 7 behind a lockup latch. Reset synchronizer flops are not
 scanned, and no chain ends on a synchronizer's first stage. The scan ports
 stand in the RTL with ``scan_out`` tied low, and the flow rewires them.
+
+During shift, both clock ports pulse together from the tester. During
+capture, the tester pulses ``clk`` and ``ring_clk`` in separate cycles,
+never both in one capture cycle. The paths between the two domains (ring
+registers to staging, counters to the snapshot, and the handshake toggles)
+are timed as asynchronous in ``func`` and are not checked for hold between
+the two clock trees, so one capture pulse on both could take the new value
+of a register that the other domain loads on the same edge. ATPG must
+therefore be set up with the two clocks as separately controlled capture
+clocks.
 
 Clock gates sit behind ``vtx_clock_gate`` for each lane's pipeline, each
 macro clock pin, the solver, the accumulator sums, the output buffer and

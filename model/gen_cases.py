@@ -216,6 +216,8 @@ def outline(result, tracks, stream_flags=()):
         "words": max(len(result.vertices), 1),
         "vertices": sum(1 for vertex in result.vertices if "empty" not in vertex["flags"]),
         "singular": sum(1 for vertex in result.vertices if "singular" in vertex["flags"]),
+        "rejected": result.rejected,
+        "unconverged": sum(1 for vertex in result.vertices if "unconverged" in vertex["flags"]),
         "ntrk": [vertex["ntrk"] for vertex in result.vertices],
         "flags": sorted({result.stop} - {None} | set(stream_flags)),
     }
@@ -374,8 +376,9 @@ def edge_duplicate_tracks():
 
 
 def edge_two_distant_tracks():
-    case = Case("edge_two_distant_tracks", "Two tracks 40 mm apart in z, alone and as the seed of a second vertex.")
-    claims = {"tracks": 2, "fits": 1, "vertices": 1, "singular": 0, "ntrk": [2]}
+    case = Case("edge_two_distant_tracks",
+                "Two tracks 40 mm apart in z, alone and as the seed of a second vertex, which are rejected both times.")
+    claims = {"tracks": 2, "fits": 1, "words": 1, "vertices": 0, "singular": 0, "rejected": 1}
     tracks = case.search(lambda source: pair_at(source, (20 * MM, -20 * MM)), claims, 280)
     case.event(START, tracks, claims=claims)
 
@@ -383,8 +386,86 @@ def edge_two_distant_tracks():
         main = [source.track((0, 0, 0)) for _ in range(15)]
         return shuffle(source, main + pair_at(source, (25 * MM, -15 * MM)))
 
-    claims = {"tracks": 17, "fits": 4, "vertices": 2, "singular": 0, "ntrk": [15, 2], "flags": []}
+    claims = {"tracks": 17, "fits": 4, "vertices": 1, "singular": 0, "rejected": 1, "ntrk": [15], "flags": []}
     case.event(START + SLOT, case.search(build, claims, 290), claims=claims)
+    return case
+
+
+def placed(main, extra):
+    # Insert each extra track at its own index, so that a check can follow it through the fits
+    words = list(main)
+    for index in sorted(extra):
+        words.insert(index, extra[index])
+    return words
+
+
+def decisions(words, config):
+    result = model.fit_event([model.lane_record(word) for word in words], config)
+    return [(step.worst, step.action.split(",")[0]) for step in result.steps]
+
+
+def edge_rejected_vertex():
+    case = Case("edge_rejected_vertex",
+                "Two unrelated tracks far apart in z, stripped from a vertex of 40 and rejected as a seed, and a seed "
+                "that strips a true pair, rejects its last two tracks and, under VTX_CAP of 2, still closes the pair.",
+                VTX_CAP=2)
+
+    # Strip exactly the two far tracks, then reject them as a seed
+    far = (9, 34)
+
+    def lone_pair(source):
+        position = vertex_position(source, 10 * MM)
+        main = [source.track(position) for _ in range(40)]
+        heights = (source.uniform(25 * MM, 40 * MM), -source.uniform(25 * MM, 40 * MM))
+        return placed(main, dict(zip(far, pair_at(source, heights))))
+
+    def strips_far(words):
+        return sorted(worst for worst, action in decisions(words, case.config) if action == "strip") == list(far)
+
+    claims = {"tracks": 42, "fits": 4, "words": 1, "vertices": 1, "rejected": 1, "ntrk": [40], "flags": []}
+    case.event(START, case.search(lone_pair, claims, 600, strips_far), claims=claims)
+
+    # Seed of a true pair and two far tracks: the pair is stripped, the far tracks are rejected and the pair closes
+    pair = (3, 20)
+    far = (11, 27)
+
+    def pair_and_far(source):
+        position = vertex_position(source, 10 * MM)
+        main = [source.track(position) for _ in range(25)]
+        height = source.uniform(15 * MM, 30 * MM)
+        heights = (source.uniform(35 * MM, 45 * MM), -source.uniform(35 * MM, 45 * MM))
+        extra = dict(zip(pair, pair_at(source, (height, height))))
+        extra.update(zip(far, pair_at(source, heights)))
+        return placed(main, extra)
+
+    def seed_strips_pair(words):
+        steps = decisions(words, case.config)
+        return (sorted(worst for worst, action in steps[:4] if action == "strip") == sorted(pair + far)
+                and sorted(worst for worst, action in steps[5:7]) == list(pair) and steps[7][1] == "reject")
+
+    claims = {"tracks": 29, "fits": 9, "vertices": 2, "rejected": 1, "ntrk": [25, 2], "flags": []}
+    case.event(START + SLOT, case.search(pair_and_far, claims, 700, seed_strips_pair), claims=claims)
+    return case
+
+
+def edge_singular_seed():
+    case = Case("edge_singular_seed",
+                "Four identical tracks left after four strips, whose singular vertex closes empty, and a second "
+                "vertex solved from exactly the four stripped tracks.")
+    copies = (0, 3, 5, 6)
+
+    def build(source):
+        first, second = separated_vertices(source, 2, 20 * MM)
+        copy = source.track(first)
+        others = [source.track(second) for _ in range(4)]
+        return placed(others, dict.fromkeys(copies, copy))
+
+    def strips_others(words):
+        steps = decisions(words, case.config)
+        return all(worst not in copies for worst, action in steps[:4]) and steps[4][1] == "close"
+
+    claims = {"tracks": 8, "fits": 6, "vertices": 1, "singular": 1, "ntrk": [4, 4], "flags": []}
+    case.event(START, case.search(build, claims, 800, strips_others), claims=claims)
     return case
 
 
@@ -393,7 +474,7 @@ def edge_fit_cap():
                 FIT_CAP=4)
     claims = {"fits": 4, "vertices": 2, "ntrk": [12, 2], "flags": []}
     case.event(START, case.search(lambda source: clusters(source, (12, 2)), claims, 300), claims=claims)
-    claims = {"fits": 4, "vertices": 1, "ntrk": [13], "flags": ["fit_cap"]}
+    claims = {"fits": 4, "vertices": 1, "ntrk": [13], "unconverged": 1, "flags": ["fit_cap"]}
     tracks = case.search(lambda source: clusters(source, (12,), outliers=4), claims, 310)
     case.event(START + SLOT, tracks, claims=claims)
     case.totals = {"FITS": 8, "BUDGET_STOPS": 0}
@@ -413,12 +494,29 @@ def edge_cap_and_budget():
 
 def edge_fit_cap_one():
     case = Case("edge_fit_cap_one", "FIT_CAP of 0, used as 1, which refuses a strip after the first fit.", FIT_CAP=0)
-    claims = {"fits": 1, "vertices": 1, "ntrk": [14], "flags": ["fit_cap"]}
+    claims = {"fits": 1, "vertices": 1, "ntrk": [14], "unconverged": 1, "flags": ["fit_cap"]}
     tracks = case.search(lambda source: clusters(source, (12,), outliers=2), claims, 480)
     case.event(START, tracks, claims=claims)
     claims = {"fits": 1, "vertices": 1, "ntrk": [10], "flags": []}
     case.event(START + SLOT, case.search(lambda source: clusters(source, (10,)), claims, 490), claims=claims)
     case.totals = {"FITS": 2, "MAX_LOOP_CYCLES": 0}
+    return case
+
+
+def edge_unconverged():
+    case = Case("edge_unconverged",
+                "FIT_CAP of 6, which refuses a strip of the second vertex, so that only its word is unconverged, "
+                "and then refuses a seed, which leaves every word converged.", FIT_CAP=6)
+    claims = {"tracks": 16, "fits": 6, "vertices": 2, "ntrk": [12, 4], "unconverged": 1, "flags": ["fit_cap"]}
+
+    def second_unconverged(words):
+        return decisions(words, case.config)[-1][1] == "close unconverged"
+
+    tracks = case.search(lambda source: clusters(source, (12, 3), outliers=1), claims, 900, second_unconverged)
+    case.event(START, tracks, claims=claims)
+    claims = {"tracks": 17, "fits": 6, "vertices": 1, "ntrk": [12], "unconverged": 0, "flags": ["fit_cap"]}
+    case.event(START + SLOT, case.search(lambda source: clusters(source, (12, 5)), claims, 950), claims=claims)
+    case.totals = {"FITS": 12, "MAX_EVENT_CYCLES": 280}
     return case
 
 
@@ -438,7 +536,7 @@ def edge_vtx_cap_2():
 
 def edge_budget_stop():
     case = Case("edge_budget_stop", "FIT_BUDGET of 186, which takes fit 4 exactly and refuses fit 5.", FIT_BUDGET=186)
-    claims = {"fits": 4, "vertices": 1, "ntrk": [13], "flags": ["budget"]}
+    claims = {"fits": 4, "vertices": 1, "ntrk": [13], "unconverged": 1, "flags": ["budget"]}
     tracks = case.search(lambda source: clusters(source, (12,), outliers=4), claims, 350)
     case.event(START, tracks, claims=claims)
     claims = {"fits": 4, "vertices": 2, "ntrk": [12, 2], "flags": []}
@@ -505,19 +603,21 @@ def edge_stale_buffer():
 
 def edge_min_tracks():
     case = Case("edge_min_tracks",
-                "MIN_TRACKS of 4, with a short event, an unsolved seed of three tracks and stripping stopped at four.",
+                "MIN_TRACKS of 4, with a short event, an unsolved seed of three tracks and a vertex of four "
+                "that is rejected, because a strip would leave three.",
                 MIN_TRACKS=4)
     case.event(START, clusters(TrackSource(420), (3,)), claims={"tracks": 3, "fits": 0, "vertices": 0})
     claims = {"fits": 4, "vertices": 1, "ntrk": [10], "flags": []}
     case.event(START + SLOT, case.search(lambda source: clusters(source, (10, 3)), claims, 421), claims=claims)
-    claims = {"fits": 3, "vertices": 1, "ntrk": [4], "flags": []}
+    claims = {"fits": 3, "words": 1, "vertices": 0, "rejected": 1, "flags": []}
     case.event(START + 2 * SLOT, case.search(lambda source: clusters(source, (3, 3)), claims, 422), claims=claims)
     return case
 
 
 def edge_cut_changed():
     case = Case("edge_cut_changed",
-                "CUT of 25.0, under which a vertex that the default cut would strip closes at once.", CUT=400)
+                "CUT of 25.0, under which a vertex that the default cut would strip closes at once, "
+                "and a seed of two outliers is rejected.", CUT=400)
     claims = {"fits": 1, "vertices": 1, "ntrk": [15]}
 
     def stripped_by_default(tracks):
@@ -525,7 +625,7 @@ def edge_cut_changed():
 
     tracks = case.search(lambda source: clusters(source, (15,)), claims, 430, stripped_by_default)
     case.event(START, tracks, claims=claims)
-    claims = {"fits": 4, "vertices": 2, "ntrk": [15, 2], "flags": []}
+    claims = {"fits": 4, "vertices": 1, "rejected": 1, "ntrk": [15], "flags": []}
     tracks = case.search(lambda source: clusters(source, (15,), outliers=2), claims, 440)
     case.event(START + SLOT, tracks, claims=claims)
     return case
@@ -570,9 +670,12 @@ CASES = (
     edge_sparse_spread,
     edge_duplicate_tracks,
     edge_two_distant_tracks,
+    edge_rejected_vertex,
+    edge_singular_seed,
     edge_fit_cap,
     edge_cap_and_budget,
     edge_fit_cap_one,
+    edge_unconverged,
     edge_vtx_cap_1,
     edge_vtx_cap_2,
     edge_budget_stop,
@@ -592,9 +695,11 @@ CASES = (
 
 def event_line(event):
     found = outline(event.result, len(event.tracks), stream_flags(event))
+    rejected = f", {found['rejected']} rejected" if found["rejected"] else ""
     return (f"// Event at cycle {event.start}: {model.plural(found['tracks'], 'track')}, "
             f"{model.plural(found['fits'], 'fit')}, "
-            f"{model.plural(found['vertices'], 'vertex', 'vertices')}, flags {' '.join(found['flags']) or 'none'}")
+            f"{model.plural(found['vertices'], 'vertex', 'vertices')}{rejected}, "
+            f"flags {' '.join(found['flags']) or 'none'}")
 
 
 def stream_flags(event):

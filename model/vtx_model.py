@@ -45,7 +45,7 @@ COUNTER_NAMES = (
 COUNTER_BASE = 0x10
 
 # Vertex word flags, in bit order from bit 56
-FLAG_NAMES = ("empty", "singular", "budget", "fit_cap", "dropped", "no_tlast", "overflow")
+FLAG_NAMES = ("empty", "singular", "budget", "fit_cap", "dropped", "no_tlast", "overflow", "unconverged")
 
 # Case file records: kind in bits 127:124, cycle 123:100, last 96 and data 95:0
 KIND_TRACK = 1
@@ -298,6 +298,7 @@ class FitResult:
     event_cycles: int
     longest_loop: int
     steps: list
+    rejected: int = 0
 
 
 def encode_vertex(x=0, y=0, z=0, ntrk=0, index=0, flags=()):
@@ -348,6 +349,7 @@ def fit_event(records, config):
     seed_sums = ZERO_SUMS
     fit = 1
     stop = None
+    rejected = 0
 
     while True:
         solution = solve(fit_sums)
@@ -369,8 +371,9 @@ def fit_event(records, config):
         # Decide
         step = FitStep(fit, len(vertices), len(active), solution, worst, worst_chi2, tied, "close")
         trace.append(step)
-        wants_strip = (not solution.singular and worst_chi2 > config.cut and len(active) - 1 >= kmin)
-        if wants_strip:
+        above_cut = not solution.singular and worst_chi2 > config.cut
+        unconverged = False
+        if above_cut and len(active) - 1 >= kmin:
             stop = refusal(fit + 1)
             if stop is None:
                 step.action = "strip"
@@ -380,14 +383,20 @@ def fit_event(records, config):
                 seed_sums = add_terms(seed_sums, terms[worst])
                 fit += 1
                 continue
-            step.action = f"close, {stop}"
+            step.action = f"close unconverged, {stop}"
+            unconverged = True
 
-        # Close the vertex
+        # Reject a vertex that cannot strip below the cut, or close it
         number = len(vertices)
-        if solution.singular:
+        if above_cut and not unconverged:
+            step.action = "reject"
+            rejected += 1
+        elif solution.singular:
             vertices.append(dict(ntrk=len(active), index=number, flags=["empty", "singular"]))
         else:
-            vertices.append(dict(x=solution.x, y=solution.y, z=solution.z, ntrk=len(active), index=number, flags=[]))
+            flags = ["unconverged"] if unconverged else []
+            vertices.append(dict(x=solution.x, y=solution.y, z=solution.z, ntrk=len(active), index=number,
+                                 flags=flags))
         if stop is not None:
             break
 
@@ -395,9 +404,9 @@ def fit_event(records, config):
         if len(vertices) < config.vtx_cap and len(seed) >= kmin:
             stop = refusal(fit + 1)
             if stop is not None:
-                step.action = f"close, seed refused by {stop}"
+                step.action += f", seed refused by {stop}"
                 break
-            step.action = "close, start seed"
+            step.action += ", start seed"
             active = sorted(seed)
             fit_sums = seed_sums
             seed = []
@@ -406,11 +415,11 @@ def fit_event(records, config):
             continue
         if seed:
             reason = "VTX_CAP reached" if len(seed) >= kmin else "too small"
-            step.action = f"close, seed of {len(seed)} left, {reason}"
+            step.action += f", seed of {len(seed)} left, {reason}"
         break
 
     longest_loop = STRIP_LOOP if fit > 1 else 0
-    return FitResult(vertices, fit, stop, decision_cycles(fit), longest_loop, trace)
+    return FitResult(vertices, fit, stop, decision_cycles(fit), longest_loop, trace, rejected)
 
 
 @dataclass
@@ -628,7 +637,7 @@ def print_prediction(engine, records, trace, show_records):
             flags.insert(0, result.stop)
         print(f"event {number} at cycle {event.start}: {plural(len(event.tracks), 'track')}, "
               f"{plural(result.fits, 'fit')}, {plural(len(result.vertices), 'vertex', 'vertices')} closed, "
-              f"flags {','.join(flags) or '-'}")
+              f"{result.rejected} rejected, flags {','.join(flags) or '-'}")
         if show_records:
             for index, word in enumerate(event.tracks):
                 record = lane_record(word)
