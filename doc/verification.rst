@@ -30,6 +30,10 @@ specification and stops at the first difference:
 - The counters are read through a snapshot after each case and each test
   section, and compared with counts that the testbench keeps from the
   stream.
+- The testbench keeps the ring's working registers and its committed copy
+  apart. Each event is predicted from the committed copy that the last
+  commit, or the transfer after a core reset, brought to the core before
+  the event's fit start.
 - Where the specification leaves an outcome open (a commit cut by a ring
   reset, a counter read while the core reset status crosses), the testbench
   accepts each allowed outcome and follows whichever the engine chose.
@@ -47,7 +51,7 @@ You run all twelve runs with:
 Each run's log and the command that repeats it lie beside each other in the
 run folder. A run takes the plusargs in the table below, and
 ``+period_ns=1.0395`` is added last. The twelve runs together take about
-12 s of wall time.
+13 s of wall time.
 
 Runs
 ~~~~
@@ -72,26 +76,28 @@ covers. The output checker of every run covers O5.
    * - ``+test=cases +group=1 +seed=2``
      - Cases ``edge_one_track``, ``edge_two_tracks``,
        ``edge_two_distant_tracks``, ``edge_duplicate_tracks``,
-       ``edge_full_event``, ``edge_overflow``, ``edge_stale_buffer`` and
-       ``edge_sparse_alternate``. Then 24 generated events of 1 to 131
-       tracks, some of raw words and duplicated tracks, under configurations
-       committed between them. Last, 16 events whose first decision lies on
-       the cut, two with the worst track in each lane, each sent twice with
-       CUT at the worst chi-square and one below it.
-     - O1, O2, O3, E5
+       ``edge_full_event``, ``edge_overflow``, ``edge_stale_buffer``,
+       ``edge_sparse_alternate`` and ``edge_singular_seed``. Then 24
+       generated events of 1 to 131 tracks, some of raw words and
+       duplicated tracks, under configurations committed between them.
+       Last, 16 events whose first decision lies on the cut, two with the
+       worst track in each lane, each sent twice with CUT at the worst
+       chi-square and one below it.
+     - O1, O2, O3, E5, R1, R4
    * - ``+test=cases +group=2 +seed=3``
      - Cases ``edge_sparse_spread``, ``edge_idle_slot``,
        ``edge_missing_tlast``, ``edge_early_event``,
-       ``edge_early_adjacent``, ``edge_min_tracks``, ``edge_cut_changed``
-       and ``edge_short_directions``, then generated and cut-edge events as
-       in group 1.
-     - O1, E1, E4, E5
+       ``edge_early_adjacent``, ``edge_min_tracks``, ``edge_cut_changed``,
+       ``edge_short_directions`` and ``edge_rejected_vertex``, then
+       generated and cut-edge events as in group 1.
+     - O1, E1, E4, E5, R1
    * - ``+test=cases +group=3 +seed=4``
      - Cases ``edge_fit_cap``, ``edge_fit_cap_one``,
        ``edge_cap_and_budget``, ``edge_budget_stop``,
-       ``edge_budget_no_fit``, ``edge_vtx_cap_1``, ``edge_vtx_cap_2`` and
-       ``edge_config_limits``, then generated and cut-edge events.
-     - O4, M1
+       ``edge_budget_no_fit``, ``edge_vtx_cap_1``, ``edge_vtx_cap_2``,
+       ``edge_config_limits`` and ``edge_unconverged``, then generated and
+       cut-edge events.
+     - O4, M1, R1
    * - ``+test=config +seed=5``
      - 27 configurations, each written and committed at its own phase of
        the event timeline (t = 100 to 1700) and seen in the next two events.
@@ -101,19 +107,27 @@ covers. The output checker of every run covers O5.
    * - ``+test=core_reset +seed=6``
      - A core reset after random traffic, with the workload sent from the
        first cycle after release. Core resets in mid-event, during an
-       output and released on a TLAST word. A long core reset with STATUS,
-       a refused counter read, a refused commit and snapshot, and an
-       uncommitted CUT read during it. A minimum reset with an uncommitted
-       MIN_TRACKS that the automatic commit must deliver.
-     - E3, E4, G2
+       output and released on a TLAST word. A long core reset during which
+       frames for CUT, COMMIT, VTX_CAP and MIN_TRACKS arrive back to back:
+       the three writes must be done and read back, and the commit, a
+       counter read and a snapshot refused. After the release, a generated
+       event must show the configuration committed before the reset. After
+       a commit, a second event must show the written configuration, which
+       its vertex words tell from each configuration that lacks one of the
+       three writes. A minimum reset with CUT 100 committed and CUT 40
+       written, checked the same way.
+     - E3, E4, G2, R2, R3
    * - ``+test=ring_reset +seed=7``
      - Register defaults after a ring reset. A ring reset in each of 15
        byte positions of a frame, and a frame run across the release. A
        commit cut by a ring reset. Ring resets after an odd and an even
        number of commits, which must keep the core's configuration, and
        after an odd and an even number of snapshots, which must keep the
-       counters as at the last snapshot.
-     - E2, E3, G2
+       counters as at the last snapshot. Last, CUT 2000 committed, a ring
+       reset, CUT 700 written and a core reset, after which the probe event
+       must show the defaults, because the ring reset also cleared the
+       committed copy.
+     - E2, E3, G2, R2
    * - ``+test=commit_reset +seed=8``
      - A commit transfer frozen by holding the core clock, with a core reset
        and then a ring reset placed in each of 16 core cycles of it. A ring
@@ -129,8 +143,11 @@ covers. The output checker of every run covers O5.
        register with its width, ignored writes to read-only addresses, done
        and refused bits as received, frames for other nodes, back-to-back
        frames, frames of 1 to 15 bytes, accesses in each cycle of a frozen
-       commit transfer, and counter reads while the counters count.
-     - E1, E2
+       commit transfer, and counter reads while the counters count. Last, a
+       CUT write that must be performed while a commit is held pending,
+       with probe events that show the committed CUT and, after the next
+       commit, the written one.
+     - E1, E2, R2
    * - ``+test=chain +position=0 +seed=11``
      - A two-node ring with the engine first: accesses to both nodes,
        frames past both, back-to-back frames and a commit through the chain
@@ -189,7 +206,7 @@ any difference. The last run printed:
      - Result
      - Limit
    * - Cases regenerated and read back
-     - 25 of 25, 71,480 stream cycles
+     - 28 of 28, 78,418 stream cycles
      - every case equal to its file
    * - First vertex against the generated vertex (x, y, z)
      - 21, 29, 411 um
@@ -244,7 +261,7 @@ this design.
        has A'00 in the top 15% of its range, A'22 of at least 0.8 of A'00
        and A'11, and an x-y correlation of 0.85 or more. The run fails at
        the second event's first vertex word.
-   * - 100
+   * - 101
      - ``vtx_ring_handshake.sv`` line 35, snapshot handshake: the ring reset
        status ignored
      - Caught by ``test=ring_reset``. A ring reset after an odd number of
@@ -288,8 +305,8 @@ this design.
        and 256 has no other bit set. Up to that term the running sum holds
        only the products of magnitude bits 0 and 1, which reach at most
        1,009 (magnitude 255). Bit 10 of it is never set.
-   * - 98
-     - ``vtx_sorter.sv`` line 95: reset value of ``pair_valid`` inverted
+   * - 99
+     - ``vtx_sorter.sv`` line 98: reset value of ``pair_valid`` inverted
      - Cannot be reached. The mutant gives one extra valid cycle in the
        sorter's merge stage in the second cycle after a core reset. Its
        slot is 0, because the slot registers follow the cleared slot count
@@ -298,7 +315,7 @@ this design.
        running worst afresh from its first slot and issues its own weight
        read for its final worst track, and no pass starts within 896 cycles
        of a reset.
-   * - 102
+   * - 103
      - ``vtx_solver.sv`` line 186: the range test of the normalized b2
        ignored
      - Cannot be reached. Each track's b2 term is rnd(64 dz, 2 + 2 res_z)
@@ -307,7 +324,7 @@ this design.
        most the diagonal, so b2 shifted by sA + 5 stays below 2^22 and
        never needs the clamp.
 
-For 20, 23 and 102 the bound was also checked numerically over the whole
+For 20, 23 and 103 the bound was also checked numerically over the whole
 input range of the field concerned (every ``ntx``, every ``dz`` and
 ``res_z``, and every diagonal below 2^16).
 

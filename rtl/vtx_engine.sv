@@ -128,11 +128,11 @@ module vtx_engine
   logic [3:0] read_slot;
   logic [CHI2_W-1:0] cut;
   logic [7:0] min_tracks;
-  logic fit_allowed, vertex_room;
+  logic fit_allowed, close_room, reject_room;
   logic signed [VXY_W-1:0] solver_x, solver_y;
   logic signed [VZ_W-1:0] solver_z;
   logic solver_singular;
-  logic decide, strip, restart, halt;
+  logic decide, strip, restart, halt, close, unconverged;
   logic [7:0] active_count;
 
   vtx_sequencer sequencer (
@@ -156,7 +156,8 @@ module vtx_engine
     .cut,
     .min_tracks,
     .fit_allowed,
-    .vertex_room,
+    .close_room,
+    .reject_room,
     .x(solver_x),
     .y(solver_y),
     .z(solver_z),
@@ -165,6 +166,8 @@ module vtx_engine
     .strip,
     .restart,
     .halt,
+    .close,
+    .unconverged,
     .active_count,
     .vtx_tvalid,
     .vtx_tdata,
@@ -239,13 +242,16 @@ module vtx_engine
     .min_tracks,
     .singular(solver_singular),
     .fit_allowed,
-    .vertex_room,
+    .close_room,
+    .reject_room,
     .weight_read,
     .weight_index,
     .decide,
     .strip,
     .restart,
     .halt,
+    .close,
+    .unconverged,
     .active_count
   );
 

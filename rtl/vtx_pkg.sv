@@ -73,7 +73,7 @@ package vtx_pkg;
 
   // Vertex word fields
   typedef struct packed {
-    logic reserved;
+    logic unconverged;
     logic overflow;
     logic no_tlast;
     logic dropped;

@@ -58,8 +58,10 @@ module vtx_ring
   logic commit_start;
   logic snapshot_start;
 
-  config_t registers;
-  logic register_clk;
+  config_t working;
+  config_t committed;
+  logic working_clk;
+  logic committed_clk;
 
   logic core_reset_seen;
   logic core_restart;
@@ -110,8 +112,6 @@ module vtx_ring
   always_comb begin
     if (!write) begin
       refused = counter_address && !counters_readable;
-    end else if (config_address) begin
-      refused = commit_pending;
     end else if (address == COMMIT_ADDR) begin
       refused = commit_pending || core_reset_seen;
     end else if (address == SNAPSHOT_ADDR) begin
@@ -121,7 +121,7 @@ module vtx_ring
     end
   end
 
-  assign config_write = access && write && config_address && !refused;
+  assign config_write = access && write && config_address;
   assign commit_start = access && write && (address == COMMIT_ADDR) && !refused;
   assign snapshot_start = access && write && (address == SNAPSHOT_ADDR) && !refused;
 
@@ -129,11 +129,11 @@ module vtx_ring
   always_comb begin
     read_value = '0;
     case (address)
-      CUT_ADDR: read_value[17:0] = registers.cut;
-      VTX_CAP_ADDR: read_value[2:0] = registers.vtx_cap;
-      FIT_CAP_ADDR: read_value[3:0] = registers.fit_cap;
-      MIN_TRACKS_ADDR: read_value[7:0] = registers.min_tracks;
-      FIT_BUDGET_ADDR: read_value[9:0] = registers.fit_budget;
+      CUT_ADDR: read_value[17:0] = working.cut;
+      VTX_CAP_ADDR: read_value[2:0] = working.vtx_cap;
+      FIT_CAP_ADDR: read_value[3:0] = working.fit_cap;
+      MIN_TRACKS_ADDR: read_value[7:0] = working.min_tracks;
+      FIT_BUDGET_ADDR: read_value[9:0] = working.fit_budget;
       COMMIT_ADDR: read_value[0] = commit_pending;
       SNAPSHOT_ADDR: read_value[0] = snapshot_pending;
       STATUS_ADDR: read_value[2:0] = {snapshot_pending, commit_pending, core_reset_seen};
@@ -184,29 +184,47 @@ module vtx_ring
     end
   end
 
-  // Configuration registers
-  vtx_clock_gate register_gate (
+  // Working registers
+  vtx_clock_gate working_gate (
     .clk(ring_clk),
     .enable(config_write),
     .force_on(ring_force_on),
-    .gclk(register_clk)
+    .gclk(working_clk)
   );
 
-  // A capture ends about six core cycles after its request toggles, well
-  // before the next ring edge, so a ring reset never changes the registers
-  // under a capture.
-  always_ff @(posedge register_clk) begin
+  always_ff @(posedge working_clk) begin
     if (ring_rst) begin
-      registers <= CONFIG_DEFAULT;
+      working <= CONFIG_DEFAULT;
     end else begin
       case (address)
-        CUT_ADDR: registers.cut <= write_data[17:0];
-        VTX_CAP_ADDR: registers.vtx_cap <= write_data[2:0];
-        FIT_CAP_ADDR: registers.fit_cap <= write_data[3:0];
-        MIN_TRACKS_ADDR: registers.min_tracks <= write_data[7:0];
-        FIT_BUDGET_ADDR: registers.fit_budget <= write_data[9:0];
+        CUT_ADDR: working.cut <= write_data[17:0];
+        VTX_CAP_ADDR: working.vtx_cap <= write_data[2:0];
+        FIT_CAP_ADDR: working.fit_cap <= write_data[3:0];
+        MIN_TRACKS_ADDR: working.min_tracks <= write_data[7:0];
+        FIT_BUDGET_ADDR: working.fit_budget <= write_data[9:0];
         default: ;
       endcase
+    end
+  end
+
+  // Committed copy
+  // The copy changes only at an accepted commit, and a further commit is
+  // refused until the acknowledge returns, so the copy holds still while the
+  // core captures it. A capture ends about six core cycles after the request
+  // toggles, well before the next ring edge, so a ring reset never changes
+  // the copy under a capture either.
+  vtx_clock_gate committed_gate (
+    .clk(ring_clk),
+    .enable(commit_start),
+    .force_on(ring_force_on),
+    .gclk(committed_clk)
+  );
+
+  always_ff @(posedge committed_clk) begin
+    if (ring_rst) begin
+      committed <= CONFIG_DEFAULT;
+    end else begin
+      committed <= working;
     end
   end
 
@@ -235,8 +253,8 @@ module vtx_ring
   // Toggle the requests
   // Both requests are held low while the core is in reset, because the core
   // leaves reset with its copies at zero. The cycle after the core is seen to
-  // leave reset raises the commit request, so the core takes a fresh copy of
-  // the registers.
+  // leave reset raises the commit request, so the core takes the committed
+  // copy again.
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       commit_request <= 1'b0;
@@ -265,7 +283,7 @@ module vtx_ring
     .rst(core_rst),
     .force_on(core_force_on),
     .ring_rst,
-    .registers,
+    .committed,
     .commit_request,
     .snapshot_request,
     .counters,

@@ -6,7 +6,7 @@ module vtx_ring_core
   input  logic rst,
   input  logic force_on,
   input  logic ring_rst,
-  input  config_t registers,
+  input  config_t committed,
   input  logic commit_request,
   input  logic snapshot_request,
   input  logic [NUM_COUNTERS-1:0][31:0] counters,
@@ -59,7 +59,7 @@ module vtx_ring_core
     if (rst) begin
       staging <= CONFIG_DEFAULT;
     end else begin
-      staging <= registers;
+      staging <= committed;
     end
   end
 

@@ -14,6 +14,7 @@ module vtx_seq_output
   input  logic signed [VZ_W-1:0] z,
   input  logic [7:0] ntrk,
   input  logic singular,
+  input  logic unconverged,
 
   // Event state at its output time
   input  logic [2:0] vertex_count,
@@ -33,6 +34,7 @@ module vtx_seq_output
 );
 
   typedef struct packed {
+    logic unconverged;
     logic singular;
     logic [7:0] ntrk;
     logic signed [VZ_W-1:0] z;
@@ -55,6 +57,7 @@ module vtx_seq_output
     );
 
     always_ff @(posedge record_clk) begin
+      stored.unconverged <= unconverged;
       stored.singular <= singular;
       stored.ntrk <= ntrk;
       stored.z <= singular ? '0 : z;
@@ -85,6 +88,7 @@ module vtx_seq_output
     if (vertex_count == '0) begin
       word.empty = 1'b1;
     end else begin
+      word.unconverged = records[word_index].unconverged;
       word.singular = records[word_index].singular;
       word.empty = records[word_index].singular;
       word.index = word_index;

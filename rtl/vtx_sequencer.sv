@@ -32,7 +32,8 @@ module vtx_sequencer
   output logic [CHI2_W-1:0] cut,
   output logic [7:0] min_tracks,
   output logic fit_allowed,
-  output logic vertex_room,
+  output logic close_room,
+  output logic reject_room,
 
   // Solver result
   input  logic signed [VXY_W-1:0] x,
@@ -45,6 +46,8 @@ module vtx_sequencer
   input  logic strip,
   input  logic restart,
   input  logic halt,
+  input  logic close,
+  input  logic unconverged,
   input  logic [7:0] active_count,
 
   // Vertex stream
@@ -126,6 +129,7 @@ module vtx_sequencer
   logic decision;
   logic next_fit;
   logic event_end;
+  logic vertex_close;
   logic pass_pending;
   logic [3:0] fit_number;
   logic [9:0] decision_cycles;
@@ -138,6 +142,7 @@ module vtx_sequencer
                       && 10'(FIRST_DECISION_CYCLES) <= active.fit_budget;
   assign decision = fit_busy && decide;
   assign next_fit = decision && (strip || restart);
+  assign vertex_close = decision && close;
   assign event_end = (first_check && !first_fits) || (decision && !(strip || restart));
 
   always_ff @(posedge clk)
@@ -204,7 +209,7 @@ module vtx_sequencer
       end else if (fit_busy && phase == 6'(ISSUE_PHASE)) begin
         pass_pending <= 1'b0;
       end
-      if (decision && !strip)
+      if (vertex_close)
         vertex_count <= vertex_count + 1'b1;
     end
 
@@ -213,12 +218,14 @@ module vtx_sequencer
     if (rst) begin
       fit_allowed <= 1'b0;
       cap_reached <= 1'b0;
-      vertex_room <= 1'b0;
+      close_room <= 1'b0;
+      reject_room <= 1'b0;
     end else begin
       cap_reached <= fit_number >= active.fit_cap;
       fit_allowed <= fit_number < active.fit_cap
                      && decision_cycles + 10'(PHASES) <= active.fit_budget;
-      vertex_room <= vertex_count + 1'b1 < active.vtx_cap;
+      close_room <= vertex_count + 1'b1 < active.vtx_cap;
+      reject_room <= vertex_count < active.vtx_cap;
     end
 
   // Event flags
@@ -261,13 +268,14 @@ module vtx_sequencer
     .clk,
     .rst,
     .force_on,
-    .record_write(decision && !strip),
+    .record_write(vertex_close),
     .record_index(vertex_count[1:0]),
     .x,
     .y,
     .z,
     .ntrk(active_count),
     .singular,
+    .unconverged,
     .vertex_count,
     .budget(flag_budget),
     .fit_cap(flag_fit_cap),

@@ -18,7 +18,8 @@ module vtx_sorter
   input  logic [7:0] min_tracks,
   input  logic singular,
   input  logic fit_allowed,
-  input  logic vertex_room,
+  input  logic close_room,
+  input  logic reject_room,
 
   // Weight read of the running worst
   output logic weight_read,
@@ -29,6 +30,8 @@ module vtx_sorter
   output logic strip,
   output logic restart,
   output logic halt,
+  output logic close,
+  output logic unconverged,
   output logic [7:0] active_count
 );
 
@@ -122,26 +125,33 @@ module vtx_sorter
   // Merge the two halves with the running worst
   logic worst_found;
   logic [CHI2_W-1:0] worst_chi2;
+  logic worst_over;
   logic [6:0] worst_index;
   logic worst_final;
   logic half_first;
   logic upper_wins;
   logic lower_beats_worst;
   logic upper_beats_worst;
+  logic lower_over;
+  logic upper_over;
   logic slot_found;
   logic slot_beats_worst;
   logic replace;
   logic [CHI2_W-1:0] slot_chi2;
+  logic slot_over;
   logic [LANE_W-1:0] slot_lane;
 
-  // Compare both halves against the running worst in parallel with each other
+  // Compare both halves against the running worst and the cut in parallel with each other
   assign half_first = half_slot == '0;
   assign upper_wins = half_best[1].found && (!half_best[0].found || half_best[1].chi2 > half_best[0].chi2);
   assign lower_beats_worst = half_best[0].chi2 > worst_chi2;
   assign upper_beats_worst = half_best[1].chi2 > worst_chi2;
+  assign lower_over = half_best[0].chi2 > cut;
+  assign upper_over = half_best[1].chi2 > cut;
   assign slot_found = half_best[0].found || half_best[1].found;
   assign slot_beats_worst = upper_wins ? upper_beats_worst : lower_beats_worst;
   assign slot_chi2 = upper_wins ? half_best[1].chi2 : half_best[0].chi2;
+  assign slot_over = upper_wins ? upper_over : lower_over;
   assign slot_lane = upper_wins ? half_best[1].lane : half_best[0].lane;
   assign replace = half_valid && slot_found && (half_first || !worst_found || slot_beats_worst);
 
@@ -162,6 +172,7 @@ module vtx_sorter
   always_ff @(posedge clk)
     if (replace) begin
       worst_chi2 <= slot_chi2;
+      worst_over <= slot_over;
       worst_index <= {half_slot, slot_lane};
     end
 
@@ -169,23 +180,30 @@ module vtx_sorter
 
   // Decide on the final worst
   logic can_strip;
-  logic seed_ready;
+  logic seed_after_close;
+  logic seed_after_reject;
   logic over_cut;
   logic want_strip;
+  logic reject;
   logic want_seed;
 
+  // Precompute the seed start for both outcomes. A rejected vertex does not count toward
+  // VTX_CAP, so the seed after it is checked against the vertex count as it stands.
   always_ff @(posedge clk)
     if (rst) begin
       can_strip <= 1'b0;
-      seed_ready <= 1'b0;
+      seed_after_close <= 1'b0;
+      seed_after_reject <= 1'b0;
     end else begin
       can_strip <= active_count > min_tracks;
-      seed_ready <= seed_count >= min_tracks;
+      seed_after_close <= seed_count >= min_tracks && close_room;
+      seed_after_reject <= seed_count >= min_tracks && reject_room;
     end
 
-  assign over_cut = worst_found && worst_chi2 > cut;
-  assign want_strip = !singular && over_cut && can_strip;
-  assign want_seed = !want_strip && seed_ready && vertex_room;
+  assign over_cut = !singular && worst_found && worst_over;
+  assign want_strip = over_cut && can_strip;
+  assign reject = over_cut && !can_strip;
+  assign want_seed = over_cut ? reject && seed_after_reject : seed_after_close;
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -193,11 +211,15 @@ module vtx_sorter
       strip <= 1'b0;
       restart <= 1'b0;
       halt <= 1'b0;
+      close <= 1'b0;
+      unconverged <= 1'b0;
     end else begin
       decide <= worst_final;
       strip <= worst_final && want_strip && fit_allowed;
       restart <= worst_final && want_seed && fit_allowed;
       halt <= worst_final && (want_strip || want_seed) && !fit_allowed;
+      close <= worst_final && !reject && !(want_strip && fit_allowed);
+      unconverged <= worst_final && want_strip && !fit_allowed;
     end
 
   // Update the masks

@@ -62,8 +62,8 @@ reason = "acknowledge toggles of the four-phase handshakes"
 
 [[crossing]]
 scheme = "qualified"
-from = ["ring.registers*"]
-reason = "the ring holds its registers while a commit is pending, and the core captures them two cycles after the synchronized request"
+from = ["ring.committed*"]
+reason = "the ring loads its committed copy only at an accepted commit and refuses the next commit until the acknowledge, and the core captures the copy two cycles after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"

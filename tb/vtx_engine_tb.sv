@@ -38,6 +38,7 @@ module vtx_engine_tb;
   localparam int FLAG_FIT_CAP = 59;
   localparam int FLAG_DROPPED = 60;
   localparam int FLAG_NO_TLAST = 61;
+  localparam int FLAG_UNCONVERGED = 63;
 
   // Ring timing
   localparam real RING_PERIOD = 20.0;
@@ -310,6 +311,8 @@ module vtx_engine_tb;
     int fit;
     int state;
     int stop_flag;
+    bit unconverged;
+    bit rejected;
     active = '{10, 9, 8};
     worst = '{1024, 650, 0};
     vertex_y = '{14'd0, -14'sd26, 14'd0};
@@ -333,30 +336,46 @@ module vtx_engine_tb;
       return result;
     end
 
-    // Strip the first vertex
+    // Strip the first vertex, or reject it when a strip would leave too few tracks
     fit = 1;
     state = 0;
     stop_flag = -1;
-    while (worst[state] > settings[0] && active[state] - 1 >= minimum) begin
+    unconverged = 1'b0;
+    rejected = 1'b0;
+    while (worst[state] > settings[0]) begin
+      if (active[state] - 1 < minimum) begin
+        rejected = 1'b1;
+        break;
+      end
       if (fit < fit_cap && decision_cycles(fit + 1) <= budget) begin
         fit = fit + 1;
         state = state + 1;
       end else begin
         stop_flag = (fit >= fit_cap) ? FLAG_FIT_CAP : FLAG_BUDGET;
+        unconverged = 1'b1;
         break;
       end
     end
-    result.words[0] = {1'b0, vertex_word(active[state], 0, vertex_y[state])};
+    result.count = 0;
+    if (!rejected) begin
+      result.words[0] = {1'b0, vertex_word(active[state], 0, vertex_y[state]) | (64'(unconverged) << FLAG_UNCONVERGED)};
+      result.count = 1;
+    end
 
-    // Start the seed vertex
-    if (stop_flag < 0 && vertex_cap > 1 && state >= minimum) begin
+    // Start the seed vertex, whose two tracks give a singular fit
+    if (stop_flag < 0 && vertex_cap > int'(result.count) && state >= minimum) begin
       if (fit < fit_cap && decision_cycles(fit + 1) <= budget) begin
         fit = fit + 1;
-        result.words[1] = {1'b0, vertex_word(2, 1, 14'd0) | (64'd1 << FLAG_EMPTY) | (64'd1 << FLAG_SINGULAR)};
-        result.count = 2;
+        result.words[result.count] = {1'b0, vertex_word(2, int'(result.count), 14'd0) | (64'd1 << FLAG_EMPTY)
+                                      | (64'd1 << FLAG_SINGULAR)};
+        result.count = result.count + 1;
       end else begin
         stop_flag = (fit >= fit_cap) ? FLAG_FIT_CAP : FLAG_BUDGET;
       end
+    end
+    if (result.count == 0) begin
+      result.words[0] = {1'b0, 64'd1 << FLAG_EMPTY};
+      result.count = 1;
     end
 
     // Event flags and the last word
@@ -456,7 +475,8 @@ module vtx_engine_tb;
   ring_expect_t ring_expect [$];
   logic [55:0] ring_seen;
   bit ring_performed;
-  settings_t shadow;
+  settings_t working;
+  settings_t committed_settings;
   int commit_view = VIEW_NO;
   longint commit_floor = 0;
   real commit_since = 0.0;
@@ -531,9 +551,6 @@ module vtx_engine_tb;
     for (int i = 0; i < record_settings.size(); i++) begin
       if (!record_maybe[i] && !record_dead[i] && record_latest[i] >= UNRESOLVED) begin
         record_latest[i] = latest;
-        if (record_auto[i]) begin
-          record_settings[i] = shadow;
-        end
       end
     end
   endfunction
@@ -890,7 +907,7 @@ module vtx_engine_tb;
     snapshot_view = VIEW_UNSURE;
     snapshot_since = $realtime;
     snapshot_floor = floor_cycle;
-    add_record(shadow, $realtime, UNRESOLVED, 1'b0, 1'b1);
+    add_record(committed_settings, $realtime, UNRESOLVED, 1'b0, 1'b1);
   endfunction
 
   // Core side, at each falling edge
@@ -989,7 +1006,8 @@ module vtx_engine_tb;
       end
     end
 
-    shadow = default_settings();
+    working = default_settings();
+    committed_settings = default_settings();
     commit_view = VIEW_NO;
     snapshot_view = VIEW_NO;
   endfunction
@@ -1047,9 +1065,7 @@ module vtx_engine_tb;
       entry.outcome = FORWARD;
     end else if (command[0]) begin
       entry.outcome = DONE;
-      if (address <= ADDR_FIT_BUDGET) begin
-        entry.outcome = (commit_state == VIEW_NO) ? DONE : ((commit_state == VIEW_YES) ? REFUSED : EITHER);
-      end else if (address == ADDR_COMMIT || address == ADDR_SNAPSHOT) begin
+      if (address == ADDR_COMMIT || address == ADDR_SNAPSHOT) begin
         int state;
         state = (address == ADDR_COMMIT) ? commit_state : snapshot_state;
         if (core_state == VIEW_YES) begin
@@ -1064,7 +1080,7 @@ module vtx_engine_tb;
       entry.outcome = DONE;
       entry.value = 32'd0;
       if (address <= ADDR_FIT_BUDGET) begin
-        entry.value = shadow[address];
+        entry.value = working[address];
       end else if (address == ADDR_COMMIT) begin
         entry.value = 32'(commit_state == VIEW_YES);
         entry.value_mask = (commit_state == VIEW_UNSURE) ? 32'hFFFF_FFFE : 32'hFFFF_FFFF;
@@ -1094,7 +1110,7 @@ module vtx_engine_tb;
     if (hop == 8'd0 && command[0] && address == ADDR_COMMIT && entry.outcome != REFUSED) begin
       entry.record = record_settings.size();
       entry.epoch = record_epoch;
-      add_record(shadow, ring_time(entry.window_low), UNRESOLVED, 1'b1, 1'b0);
+      add_record(working, ring_time(entry.window_low), UNRESOLVED, 1'b1, 1'b0);
     end
     ring_expect.push_back(entry);
   endfunction
@@ -1193,17 +1209,15 @@ module vtx_engine_tb;
     end
     if (command[0]) begin
       if (address <= ADDR_FIT_BUDGET) begin
-        if (ring_performed) begin
-          shadow[address] = data & setting_mask(int'(address));
-        end
-        observe_commit(!ring_performed, entry);
+        working[address] = data & setting_mask(int'(address));
       end else if (address == ADDR_COMMIT) begin
         if (ring_performed) begin
+          committed_settings = working;
           commit_view = (core_clock_held && entry.window_low >= hold_floor) ? VIEW_YES : VIEW_UNSURE;
           commit_floor = entry.window_high + 1;
           commit_since = ring_time(entry.window_low);
           if (entry.epoch == record_epoch) begin
-            record_settings[entry.record] = shadow;
+            record_settings[entry.record] = committed_settings;
             record_maybe[entry.record] = 1'b0;
           end
         end else begin
@@ -1579,7 +1593,7 @@ module vtx_engine_tb;
     longint starts [$];
     committed = 1'b0;
     for (int i = 0; i < 5; i++) begin
-      if (shadow[i] != (settings[i] & setting_mask(i))) begin
+      if (working[i] != (settings[i] & setting_mask(i))) begin
         frames.push_back(engine_frame(1'b1, 8'(i), settings[i]));
         starts.push_back(send_frame(frames[frames.size() - 1]));
       end
@@ -1602,7 +1616,7 @@ module vtx_engine_tb;
   task automatic write_settings(settings_t settings, string what);
     bit committed;
     for (int attempt = 0; attempt < 8; attempt++) begin
-      if (shadow == masked(settings)) begin
+      if (working == masked(settings)) begin
         return;
       end
       post_settings(settings, 1'b0, committed);
@@ -1614,10 +1628,10 @@ module vtx_engine_tb;
     bit committed;
     for (int attempt = 0; attempt < 8; attempt++) begin
       post_settings(settings, 1'b1, committed);
-      if (committed || shadow != masked(settings)) begin
+      if (committed || working != masked(settings)) begin
         wait_register_zero(ADDR_COMMIT, what);
       end
-      if (committed && shadow == masked(settings)) begin
+      if (committed && working == masked(settings)) begin
         return;
       end
     end
@@ -1828,7 +1842,7 @@ module vtx_engine_tb;
     load_case(name);
     unknown_events_allowed = 1'b1;
     if (at_release) begin
-      if (case_settings != default_settings() || shadow != default_settings()) begin
+      if (case_settings != default_settings() || committed_settings != default_settings()) begin
         fail($sformatf("bench error: case %s cannot start at the release", name));
       end
       core_reset(CORE_RESET_CYCLES, release_cycle);
@@ -1861,7 +1875,8 @@ module vtx_engine_tb;
   // Run start, with both resets from time zero
   task automatic bench_start();
     longint release_cycle;
-    shadow = default_settings();
+    working = default_settings();
+    committed_settings = default_settings();
     core_reset_fall();
     ring_reset_fall();
     ring_reset_schedule[6] = 1'b1;
@@ -1943,11 +1958,14 @@ module vtx_engine_tb;
   function automatic void case_names(int group, ref string names [$]);
     case (group)
       1: names = '{"edge_one_track", "edge_two_tracks", "edge_two_distant_tracks", "edge_duplicate_tracks",
-                   "edge_full_event", "edge_overflow", "edge_stale_buffer", "edge_sparse_alternate"};
+                   "edge_full_event", "edge_overflow", "edge_stale_buffer", "edge_sparse_alternate",
+                   "edge_singular_seed"};
       2: names = '{"edge_sparse_spread", "edge_idle_slot", "edge_missing_tlast", "edge_early_event",
-                   "edge_early_adjacent", "edge_min_tracks", "edge_cut_changed", "edge_short_directions"};
+                   "edge_early_adjacent", "edge_min_tracks", "edge_cut_changed", "edge_short_directions",
+                   "edge_rejected_vertex"};
       3: names = '{"edge_fit_cap", "edge_fit_cap_one", "edge_cap_and_budget", "edge_budget_stop",
-                   "edge_budget_no_fit", "edge_vtx_cap_1", "edge_vtx_cap_2", "edge_config_limits"};
+                   "edge_budget_no_fit", "edge_vtx_cap_1", "edge_vtx_cap_2", "edge_config_limits",
+                   "edge_unconverged"};
       default: fail($sformatf("no case group %0d", group));
     endcase
   endfunction
@@ -2121,6 +2139,50 @@ module vtx_engine_tb;
     end
     wait_quiet();
     check_counters("random events");
+  endtask
+
+  // Vertex words of an event under one configuration
+  function automatic probe_result_t words_under(logic [95:0] words [$], settings_t settings);
+    probe_result_t result;
+    result = vtx_reference_pkg::fit_event(words, settings, 1'b0, 1'b0);
+    result.fits = '0;
+    result.event_cycles = '0;
+    result.budget_stop = 1'b0;
+    return result;
+  endfunction
+
+  // Event whose vertex words under one configuration differ from those under each of the others
+  task automatic separating_event(settings_t target, settings_t others [$], output logic [95:0] words [$]);
+    for (int attempt = 0; attempt < 4000; attempt++) begin
+      probe_result_t result;
+      bit found;
+      random_event(words);
+      if (words.size() < 8 || words.size() > MAX_TRACKS) begin
+        continue;
+      end
+      result = words_under(words, target);
+      found = 1'b1;
+      foreach (others[i]) begin
+        if (words_under(words, others[i]) == result) begin
+          found = 1'b0;
+        end
+      end
+      if (found) begin
+        progress($sformatf("event of %0d tracks, drawn %0d times, that tells %s from %0d other configurations",
+                           words.size(), attempt + 1, settings_text(target), others.size()));
+        return;
+      end
+    end
+    fail($sformatf("bench error: no generated event tells %s from the other configurations", settings_text(target)));
+  endtask
+
+  // Send a generated event in consecutive cycles
+  task automatic send_event(longint start, logic [95:0] words [$]);
+    probe_start[start] = 1'b1;
+    reference_event[start] = 1'b1;
+    foreach (words[i]) begin
+      send_word(start + i, words[i], i == words.size() - 1);
+    end
   endtask
 
   // Events whose first decision lies on the cut
@@ -2341,10 +2403,16 @@ module vtx_engine_tb;
   task automatic test_core_reset();
     logic [31:0] values [8];
     longint release_cycle;
-    longint last_cycle;
     logic [31:0] value;
     bit done;
-    settings_t settings;
+    settings_t first;
+    settings_t second;
+    logic [95:0] release_words [$];
+    logic [95:0] commit_words [$];
+    logic [55:0] frames [$];
+    longint starts [$];
+    logic [7:0] written [3];
+    written = '{ADDR_CUT, ADDR_VTX_CAP, ADDR_MIN_TRACKS};
     bench_start();
 
     // Random start, workload at release
@@ -2358,13 +2426,33 @@ module vtx_engine_tb;
     replay_with_reset(CUT_OUTPUT, "core reset during output");
     replay_with_reset(CUT_AT_TLAST, "core reset released on a TLAST word");
 
-    // Long reset with ring accesses
-    progress("long core reset with ring accesses");
-    settings = with_setting(default_settings(), 2, 1);
-    apply_settings(settings, "core reset");
-    write_register(ADDR_CUT, 32'd2000);
-    core_reset(2000, release_cycle);
-    wait_core_until(release_cycle - 2000 + 100);
+    // Configuration frames back to back during a long core reset
+    // The three writes must be performed and the commit between them refused, so the core leaves
+    // reset on the configuration committed before it, and only the next commit brings the writes in.
+    progress("configuration frames during a long core reset");
+    first = with_setting(with_setting(default_settings(), 0, 200), 1, 1);
+    second = with_setting(with_setting(with_setting(first, 0, 60), 1, 4), 3, 4);
+    separating_event(first, '{second, default_settings()}, release_words);
+    separating_event(second, '{first, with_setting(second, 0, 200), with_setting(second, 1, 1), with_setting(second, 3, 2)},
+                     commit_words);
+    apply_settings(first, "core reset");
+    core_reset(4000, release_cycle);
+    wait_core_until(release_cycle - 4000 + 100);
+    frames = '{engine_frame(1'b1, ADDR_CUT, second[0]), engine_frame(1'b1, ADDR_COMMIT, 32'd1),
+               engine_frame(1'b1, ADDR_VTX_CAP, second[1]), engine_frame(1'b1, ADDR_MIN_TRACKS, second[3])};
+    foreach (frames[i]) begin
+      starts.push_back(send_frame(frames[i]));
+    end
+    foreach (frames[i]) begin
+      logic [55:0] response;
+      bit answered;
+      collect_response(starts[i], response, answered);
+      check_answer(frames[i], response, answered);
+      if (response[14] != (i != 1)) begin
+        fail($sformatf("frame %0d of four during a core reset (%s) came back %s", i, frame_text(frames[i]),
+                       response[14] ? "done" : "refused"));
+      end
+    end
     engine_read(ADDR_STATUS, value, done);
     if (!done || value != 32'd1) begin
       fail($sformatf("STATUS reads %0d (done %0d) during a core reset", value, done));
@@ -2373,36 +2461,45 @@ module vtx_engine_tb;
     if (done || value != 32'd0) begin
       fail("a counter read during a core reset was not refused with zero data");
     end
-    engine_write(ADDR_COMMIT, 32'd1, done);
-    if (done) begin
-      fail("a commit during a core reset was not refused");
-    end
     engine_write(ADDR_SNAPSHOT, 32'd1, done);
     if (done) begin
       fail("a snapshot during a core reset was not refused");
     end
-    engine_read(ADDR_CUT, value, done);
-    if (!done || value != 32'd2000) begin
-      fail($sformatf("CUT reads %0d during a core reset, expected the uncommitted 2000", value));
+    foreach (written[i]) begin
+      engine_read(written[i], value, done);
+      if (!done || value != second[written[i]]) begin
+        fail($sformatf("register %02h reads %0d during a core reset, expected the written %0d", written[i], value,
+                       second[written[i]]));
+      end
     end
 
-    // Words around the release
+    // Event at the release on the committed configuration, and again after a commit
     send_word(release_cycle - 1, {random_word(), random_word(), random_word()}, 1'b1);
     send_flush(release_cycle);
-    send_probe(release_cycle + 20, 1'b1, last_cycle);
+    send_event(release_cycle + 20, release_words);
     wait_core_until(release_cycle);
     wait_ready("core reset");
     wait_quiet();
+    commit("core reset");
+    send_event(core_cycle + 40, commit_words);
+    wait_quiet();
     check_counters("long core reset");
 
-    // Minimum reset with an uncommitted write
-    progress("minimum core reset with an uncommitted MIN_TRACKS");
-    write_register(ADDR_MIN_TRACKS, 32'd11);
+    // Minimum core reset with an uncommitted CUT
+    progress("minimum core reset with CUT 100 committed and CUT 40 written");
+    first = with_setting(with_setting(default_settings(), 0, 100), 3, 2);
+    second = with_setting(first, 0, 40);
+    separating_event(first, '{second, default_settings()}, release_words);
+    apply_settings(first, "core reset");
+    write_register(ADDR_CUT, 32'd40);
     core_reset(CORE_RESET_CYCLES, release_cycle);
     send_flush(release_cycle);
-    send_probe(release_cycle + 1, 1'b0, last_cycle);
+    send_event(release_cycle + 1, release_words);
     wait_core_until(release_cycle);
     wait_ready("core reset");
+    wait_quiet();
+    commit("core reset");
+    send_event(core_cycle + 40, release_words);
     wait_quiet();
     check_counters("minimum core reset");
   endtask
@@ -2414,6 +2511,8 @@ module vtx_engine_tb;
     longint start;
     longint fall;
     longint release_at;
+    longint release_cycle;
+    longint last_cycle;
     int snapshots;
     bit done;
     bench_start();
@@ -2564,6 +2663,26 @@ module vtx_engine_tb;
 
     stop_probe_stream();
     check_counters("ring reset");
+
+    // Committed copy after a ring reset
+    // CUT 2000 is committed, the ring is reset and CUT 700 written. A core reset then makes the
+    // ring send its committed copy, which must hold the defaults.
+    progress("ring reset returns the committed copy to its defaults");
+    apply_settings(with_setting(default_settings(), 0, 2000), "ring reset");
+    fall = ring_cycle + 3;
+    ring_reset_at(fall, RING_RESET_CYCLES);
+    wait_ring_until(fall + RING_RESET_CYCLES + 3);
+    write_register(ADDR_CUT, 32'd700);
+    core_reset(CORE_RESET_CYCLES, release_cycle);
+    send_flush(release_cycle);
+    send_probe(release_cycle + 1, 1'b0, last_cycle);
+    wait_core_until(release_cycle);
+    wait_ready("ring reset");
+    wait_quiet();
+    commit("ring reset");
+    send_probe(core_cycle + 40, 1'b1, last_cycle);
+    wait_quiet();
+    check_counters("committed copy after a ring reset");
   endtask
 
   // Start a commit or a snapshot with the core clock held
@@ -2935,6 +3054,32 @@ module vtx_engine_tb;
       end
     end
     stop_probe_stream();
+
+    // Writes while a commit is pending
+    // CUT 2000 is written while a commit of CUT 1000 is held pending. The write must be performed
+    // and a second commit refused, and probe events show CUT 1000 and, after a new commit, 2000.
+    progress("configuration write while a commit is pending");
+    write_register(ADDR_CUT, 32'd1000);
+    start_held_transfer(ADDR_COMMIT, "write while pending");
+    engine_write(ADDR_CUT, 32'd2000, done);
+    if (!done) begin
+      fail("a configuration write while a commit is pending was refused");
+    end
+    engine_write(ADDR_COMMIT, 32'd1, done);
+    if (done) begin
+      fail("a commit while a commit is pending was not refused");
+    end
+    read_register(ADDR_CUT, value);
+    if (value != 32'd2000) begin
+      fail($sformatf("CUT reads %0d after a write while a commit is pending, expected 2000", value));
+    end
+    release_core_clock();
+    wait_ready("write while pending");
+    send_probe(core_cycle + 40, 1'b0, last_cycle);
+    wait_quiet();
+    commit("write while pending");
+    send_probe(core_cycle + 40, 1'b1, last_cycle);
+    wait_quiet();
     check_counters("ring");
   endtask
 

@@ -12,6 +12,7 @@ package vtx_reference_pkg;
   localparam int FLAG_FIT_CAP = 59;
   localparam int FLAG_NO_TLAST = 61;
   localparam int FLAG_OVERFLOW = 62;
+  localparam int FLAG_UNCONVERGED = 63;
 
   // Configuration registers in address order, FIT_BUDGET first in the packed order
   typedef logic [4:0][31:0] settings_t;
@@ -325,7 +326,8 @@ package vtx_reference_pkg;
       fit = 1;
       forever begin
         bit singular;
-        bit wants_strip;
+        bit above_cut;
+        bit unconverged;
         longint x;
         longint y;
         longint z;
@@ -348,8 +350,9 @@ package vtx_reference_pkg;
         end
 
         // Strip the worst track while the next fit is allowed
-        wants_strip = !singular && worst_chi2 > longint'(settings[0]) && active_count - 1 >= minimum;
-        if (wants_strip) begin
+        above_cut = !singular && worst_chi2 > longint'(settings[0]);
+        unconverged = 1'b0;
+        if (above_cut && active_count - 1 >= minimum) begin
           if (fit + 1 > fit_cap) begin
             stop_flag = FLAG_FIT_CAP;
           end else if (decision_cycles(fit + 1) > budget) begin
@@ -366,17 +369,21 @@ package vtx_reference_pkg;
             fit++;
             continue;
           end
+          unconverged = 1'b1;
         end
 
-        // Close the vertex
+        // Reject a vertex that cannot strip below the cut, or close it
+        // A rejected vertex takes no index, and its tracks never join a seed.
         if (singular) begin
           result.words[vertices] = {1'b0, vertex_word(0, 0, 0, active_count, vertices)};
           result.words[vertices][FLAG_EMPTY] = 1'b1;
           result.words[vertices][FLAG_SINGULAR] = 1'b1;
-        end else begin
+          vertices++;
+        end else if (!above_cut || unconverged) begin
           result.words[vertices] = {1'b0, vertex_word(x, y, z, active_count, vertices)};
+          result.words[vertices][FLAG_UNCONVERGED] = unconverged;
+          vertices++;
         end
-        vertices++;
         if (stop_flag >= 0) begin
           break;
         end
