@@ -48,8 +48,38 @@ those columns stay empty until then.
      -
      - 18,723 (57%), 105,894 cells and 5,096 taps
 
+   * - synth_2
+     - 5fdda62
+     - Synthesis
+     -
+     -
+     -
+     -
+     -
+     - 102,870 cells
+   * - place_2
+     - 5fdda62
+     - Global placement
+     - -405.0
+     - -199,820
+     -
+     -
+     -
+     -
+   * - place_2
+     - 5fdda62
+     - Detailed placement
+     - -22.0
+     - -432.6
+     -
+     -
+     -
+     - 18,774 (57%), 106,045 cells and 5,096 taps
+
 Records
 -------
 
 - ``synth_1.rst``: first synthesis, cell count per unit and the lane count.
 - ``place_1.rst``: first floorplan and placement at 962 MHz.
+- ``place_2.rst``: synthesis and placement after the second review's RTL
+  changes.
