@@ -351,3 +351,8 @@ the current RTL:
    * - Scan shift simulation
      - Not written. It shifts a pattern through each of the eight chains
        once the flow has stitched them.
+   * - Scan capture with separate clocks
+     - Not written. Once ATPG patterns exist, a capture simulation on the
+       final netlist must pulse ``clk`` and ``ring_clk`` in separate cycles
+       and check the captured values of the ring registers, the staging
+       copy and the counter snapshot (*Design review*, R5).
