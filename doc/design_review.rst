@@ -197,8 +197,10 @@ General reading
    * - G3
      - 12 separate 24-bit multipliers per solver phase exceed 20,000 cells.
      - Serious
-     - One solve is in flight at a time, so about 12 multipliers are shared
-       between the phases.
+     - One solve is in flight at a time, so six multipliers are shared
+       between the phases. The solver still counts 38,456 cells in run
+       ``synth_1``, because a 24-bit product maps to about 1,900 cells in
+       this flow, and the excess over the estimate is open.
      - Per-unit cell counts of the first synthesis in ``runs/``
 
 Found while writing the reference model

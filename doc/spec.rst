@@ -440,10 +440,14 @@ final worst track's terms are already in flight when the cut is compared.
 A new vertex started from the seed takes the same loop, with the seed sums
 loaded in place of the downdate.
 
-The solver's 15 cycles are split as normalization 1, cofactors 3,
-determinant and numerators 3, reciprocal 5 (leading-one shift, table,
-product, Newton step), vertex product 2 and rounding 1. Multipliers up to
-24 bits take two stages at the slow corner.
+The solver's 15 cycles, counted from the start cycle as 0, are: capture
+of the sums (0), normalization (1), cofactor products (2 and 3) and their
+sums (3 and 4), determinant and numerator products (4 and 5) and their
+sums (5 and 6), singular test, leading-one shift and mantissa (6), table
+and numerator scaling (7), the Newton products (8 to 11), the vertex
+products (12 and 13) and output saturation (14). Six radix-4 Booth
+multipliers are shared between the phases. Each takes two stages, with its
+product held in carry-save form across the register between them.
 
 Output
 ------
