@@ -17,6 +17,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 # Hold test_mode high, so that the tester drives both resets straight from their ports.
 set_case_analysis 1 [get_ports test_mode]
+# Hold both resets deasserted, because the tester keeps them high and static for the whole shift.
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 
 # Derates
 set_timing_derate -early -cell_delay 0.95
@@ -58,5 +60,3 @@ set_output_delay {*}$ring_tester -min 0 $ring_outputs
 # takes its scan input, no chain runs from the ring registers into the
 # core, and capture pulses the two clocks in separate cycles.
 set_false_path -hold -from [get_clocks scan_ring_clk] -to [get_clocks scan_clk]
-# Skip removal on both resets, because the tester holds them static while it shifts.
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -640,7 +640,10 @@ tail of chain 7 behind a lockup latch. Reset synchronizer flops are not
 scanned, and no chain ends on a synchronizer's first stage. The scan ports
 stand in the RTL with ``scan_out`` tied low, and the flow rewires them.
 
-During shift, both clock ports pulse together from the tester. During
+During shift, both clock ports pulse together from the tester, and the
+tester holds ``rst_n`` and ``ring_rst_n`` high and static for the whole
+shift. The ``shift`` constraints state that rule by case analysis on both
+reset ports, while ``func`` keeps their bound and synchronizers. During
 capture, the tester pulses ``clk`` and ``ring_clk`` in separate cycles,
 never both in one capture cycle. The paths between the two domains (ring
 registers to staging, counters to the snapshot, and the handshake toggles)
@@ -691,3 +694,15 @@ the die, with 2.16 um margins, 263.5 by 131.8 um. Each edge carries eight
 macros of 8.36 um width with seven equal channels between them, so every row
 segment beside a macro is longer than 14 um. The outline will be fixed at
 RTL freeze from the synthesis of the frozen RTL.
+
+The planned size is 100,000 standard cells at synthesis, which sign-off's
+``size`` check holds the synthesized netlist to. The requirements estimate
+about 50,000 cells from the plan's unit estimates, 48,400 in all. The first
+synthesis gave 103,203 cells in the flat netlist, because the plan costed a
+24-bit multiplier at about 700 cells where this flow maps a 24x24 product
+with its carry-save tree to about 1,900, and the lanes (52,296 cells in the
+per-unit count), the solver (38,456) and ingest (14,520) each came out at
+two to four times their estimates (run ``synth_1``). Eight lanes stay: six
+would give up two of the 16 memories that the requirements name for about
+12% of the cells and still leave the count near twice the estimate. Repair
+and the clock tree add about 8% after placement.

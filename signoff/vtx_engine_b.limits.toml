@@ -81,3 +81,15 @@ max = 36
 figure = "bench_latency_cycles"
 min = 1728
 max = 1728
+
+# Outline, fixed at RTL freeze: 2:1 die at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 34721.0
+max = 34722.0
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.999
+max = 2.001
