@@ -6,7 +6,22 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 DESIGN := vtx_engine
-BUILD ?= build/$(DESIGN)
+A_BUILD := build/$(DESIGN)
+
+# Revision
+# Revision A is built from the RTL. Revision B is a timing ECO on a copy of
+# revision A's final database, built by the same rules with REVISION=b.
+REVISION ?= a
+ifeq ($(REVISION),b)
+CONFIG := vtx_engine_b
+BUILD ?= build/vtx_engine_b
+export REVISION_SDC := constraints/vtx_engine_b.sdc
+else ifeq ($(REVISION),a)
+CONFIG := vtx_engine
+BUILD ?= $(A_BUILD)
+else
+$(error REVISION is a or b, not $(REVISION))
+endif
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
@@ -38,10 +53,10 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=1 \
   RTL_FILES="$(abspath $(RTL_FILES))" DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-.PHONY: all synth floorplan place cts global_route route final gds gds-image feed-points \
-  scan-shift scan-shift-bad reset-sim reset-sim-bad views own-checks signoff \
+.PHONY: all synth floorplan place cts global_route route final gds gds-image layout-image feed-points \
+  scan-shift scan-shift-bad reset-sim reset-sim-bad views own-checks signoff signoff-revision \
   slvt-share hold-area utilization clock-tree slvt-share-bad hold-area-bad \
-  utilization-bad clock-tree-bad ci-flow check-flow check-floorplan \
+  utilization-bad clock-tree-bad b-start b-start-ss b-start-tt b-start-ff compare-db compare-db-bad check-views check-views-bad reset-sim-netlist reset-sim-netlist-bad scan-capture scan-capture-bad ci-flow check-flow check-floorplan \
   check-floorplan-bad model-check bench early image ci clean FORCE
 
 all: place check-floorplan
@@ -50,7 +65,23 @@ synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
 ci-flow: check-flow
-ci: model-check bench ci-flow early check-floorplan
+
+# Continuous integration
+# The bench and mutants run beside synthesis and placement, which take the
+# other half of the run's time, and each step prints its time.
+ci:
+	@mkdir -p $(LOGS)
+	@date +"ci: model-check at %T"
+	$(MAKE) --no-print-directory model-check
+	@date +"ci: bench and flow at %T"
+	status=0; \
+	$(MAKE) --no-print-directory bench > $(LOGS)/ci_bench.log 2>&1 & bench=$$!; \
+	$(MAKE) --no-print-directory ci-flow early check-floorplan || status=1; \
+	date +"ci: flow done at %T"; \
+	wait $$bench || { echo "ci: bench failed"; status=1; }; \
+	date +"ci: bench done at %T"; \
+	cat $(LOGS)/ci_bench.log; \
+	exit $$status
 
 # Stamp of a stage's inputs
 # The stamp is rewritten only when the content of an input or a setting
@@ -65,7 +96,7 @@ endef
 # Run one OpenROAD stage script, with its log
 define run_stage
 @mkdir -p $(LOGS)
-@echo "== $(1)"
+@echo "== $(1) at $$(date +%T)"
 openroad -no_init -no_splash -threads $(or $(2),$(THREADS)) -exit flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
 endef
 
@@ -124,7 +155,7 @@ $(BUILD)/3_place.odb: $(STAMPS)/place
 
 # Clock tree
 REPORT := flow/report.tcl
-$(eval $(call stamp,cts,$(BUILD)/3_place.odb $(SETUP) $(REPORT) flow/cts.tcl $(FUNC_SDC) $(FLOW_SDC),$(TOOL_VERSIONS)))
+$(eval $(call stamp,cts,$(BUILD)/3_place.odb $(SETUP) $(REPORT) flow/cts.tcl flow/clock_balance.tcl $(FUNC_SDC) $(FLOW_SDC),$(TOOL_VERSIONS)))
 $(BUILD)/4_cts.odb: $(STAMPS)/cts
 	$(call run_stage,cts)
 
@@ -138,12 +169,36 @@ $(eval $(call stamp,detailed_route,$(BUILD)/5_1_grt.odb $(SETUP) flow/detailed_r
 $(BUILD)/5_2_route.odb: $(STAMPS)/detailed_route
 	$(call run_stage,detailed_route,$(ROUTE_THREADS))
 
-$(eval $(call stamp,fill,$(BUILD)/5_2_route.odb $(SETUP) flow/fill.tcl,$(TOOL_VERSIONS)))
+# Repair on the extracted routes
+# Extraction runs in a session of its own, because it drops the router's
+# patches from the database it works on.
+ifeq ($(REVISION),a)
+$(eval $(call stamp,route_eco,$(BUILD)/5_2_route.odb $(SETUP) $(REPORT) flow/route_extract.tcl flow/route_eco.tcl flow/eco.tcl $(FUNC_SDC) $(FLOW_SDC),$(TOOL_VERSIONS)))
+$(BUILD)/5_3_eco.odb: $(STAMPS)/route_eco
+	$(call run_stage,route_extract)
+	$(call run_stage,route_eco)
+else
+
+# Start revision B from a copy of revision A's final database
+$(eval $(call stamp,start,$(A_BUILD)/6_final.odb $(A_BUILD)/6_final.spef,))
+$(BUILD)/0_start.odb: $(STAMPS)/start
+	cp $(A_BUILD)/6_final.spef $(BUILD)/0_start.spef
+	cp $(A_BUILD)/6_final.odb $@
+
+# Revision B's timing ECO
+$(eval $(call stamp,route_eco,$(BUILD)/0_start.odb $(SETUP) $(REPORT) eco/vtx_engine_b.tcl flow/eco.tcl $(FUNC_SDC) $(FLOW_SDC) $(REVISION_SDC),$(TOOL_VERSIONS)))
+$(BUILD)/5_3_eco.odb: $(STAMPS)/route_eco
+	@mkdir -p $(LOGS)
+	@echo "== revision B ECO"
+	openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/vtx_engine_b.tcl 2>&1 | tee $(LOGS)/eco.log
+endif
+
+$(eval $(call stamp,fill,$(BUILD)/5_3_eco.odb $(SETUP) flow/fill.tcl,$(TOOL_VERSIONS)))
 $(BUILD)/5_route.odb: $(STAMPS)/fill
 	$(call run_stage,fill)
 
 # Final database, netlist, parasitics and reports
-$(eval $(call stamp,final,$(BUILD)/5_route.odb $(SETUP) $(REPORT) flow/final.tcl $(FUNC_SDC) $(FLOW_SDC),$(TOOL_VERSIONS)))
+$(eval $(call stamp,final,$(BUILD)/5_route.odb $(SETUP) $(REPORT) flow/final.tcl $(FUNC_SDC) $(FLOW_SDC) $(REVISION_SDC),$(TOOL_VERSIONS)))
 $(BUILD)/6_final.odb: $(STAMPS)/final
 	$(call run_stage,final)
 
@@ -172,6 +227,17 @@ $(REPORTS)/6_final.png: $(BUILD)/6_final.gds flow/gds_image.py
 	test -s $@
 
 gds-image: $(REPORTS)/6_final.png
+
+# Picture of the final layout, with the units, memories and clock wires
+$(REPORTS)/6_final_layout.png: $(BUILD)/6_final.odb flow/layout_image.tcl flow/layout_image.py
+	@echo "== layout image"
+	@mkdir -p $(@D) $(LOGS)
+	LAYOUT_DB=$(BUILD)/6_final.odb LAYOUT_SHAPES=$(basename $@).txt $(OPENROAD) flow/layout_image.tcl 2>&1 | tee $(LOGS)/layout_image.log
+	klayout -b -rd shapes_file=$(basename $@).txt -rd revision=$(shell echo $(REVISION) | tr a-z A-Z) -rd png_file=$@ \
+	  -r flow/layout_image.py 2>&1 | tee -a $(LOGS)/layout_image.log
+	test -s $@
+
+layout-image: $(REPORTS)/6_final_layout.png
 
 cts: $(BUILD)/4_cts.odb
 global_route: $(BUILD)/5_1_grt.odb
@@ -225,18 +291,38 @@ check-floorplan-bad: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 	@echo "check-floorplan failed on the turned memory, as it must"
 
 # Hand-off views, one session a corner
+# The files take the configuration's name, vtx_engine or vtx_engine_b.
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := ss tt ff
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/6_final.odb $(SETUP) flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC)
+$(VIEWS)/$(CONFIG)_%.lib: $(BUILD)/6_final.odb $(SETUP) flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(REVISION_SDC)
 	@mkdir -p $(LOGS)
 	@echo "== views at $*"
-	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
+	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS) VIEWS_NAME=$(CONFIG) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(BUILD)/6_final.gds
-	test -s $(VIEWS)/$(DESIGN).v
-	test -s $(VIEWS)/$(DESIGN).lef
-	test -s $(VIEWS)/$(DESIGN)_ss.spef
-	cp $(BUILD)/6_final.gds $(VIEWS)/$(DESIGN).gds
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(CONFIG)_$(corner).lib) $(BUILD)/6_final.gds
+	test -s $(VIEWS)/$(CONFIG).v
+	test -s $(VIEWS)/$(CONFIG).lef
+	test -s $(VIEWS)/$(CONFIG)_ss.spef
+	cp $(BUILD)/6_final.gds $(VIEWS)/$(CONFIG).gds
+
+# Read the views back as an integrator would
+check-views: views
+	@mkdir -p $(LOGS)
+	@echo "== check-views"
+	VIEWS_DIR=$(VIEWS) VIEWS_NAME=$(CONFIG) CHECK_VIEWS_WORK=$(BUILD)/check_views \
+	  $(OPENROAD) scripts/check_views.tcl 2>&1 | tee $(LOGS)/check_views.log
+
+# The same check on a copy without one LEF pin and with one Liberty arc scaled, which must fail
+check-views-bad: views
+	@mkdir -p $(LOGS)
+	@echo "== check-views on a copy with planted faults"
+	if CHECK_VIEWS_BAD=1 VIEW_CORNERS=ss VIEWS_DIR=$(VIEWS) VIEWS_NAME=$(CONFIG) CHECK_VIEWS_WORK=$(BUILD)/check_views_bad \
+	    $(OPENROAD) scripts/check_views.tcl 2>&1 | tee $(LOGS)/check_views_bad.log; then \
+	  echo "check-views passed a copy with planted faults"; exit 1; \
+	fi
+	grep -q "^FAIL $(CONFIG).lef: port vtx_tlast of the netlist has no pin" $(LOGS)/check_views_bad.log
+	grep -q "^FAIL ss: clock to output vtx_tvalid against core_clk" $(LOGS)/check_views_bad.log
+	@echo "check-views failed on the planted faults, as it must"
 
 # Layout targets that sign-off does not measure
 slvt-share hold-area utilization: $(BUILD)/6_final.odb
@@ -273,8 +359,95 @@ clock-tree-bad: $(BUILD)/3_place.odb
 	grep -q "^FAIL .* its tree is missing" $(LOGS)/clock_tree_bad.log
 	@echo "clock-tree failed on the placed database, as it must"
 
+# Revision B's starting point on revision A's final database
+# Each corner runs the functional mode, and the slow and fast corners also
+# scan shift, one session each. The estimate then sums the five sessions.
+B_START_DB ?= $(A_BUILD)/6_final.odb
+B_START_SPEF ?= $(A_BUILD)/6_final.spef
+B_START_DIR := $(A_BUILD)/b_start
+B_START_MODES_ss := func shift
+B_START_MODES_tt := func
+B_START_MODES_ff := func shift
+B_START_RUN := B_START_DB=$(B_START_DB) B_START_SPEF=$(B_START_SPEF) B_START_DIR=$(B_START_DIR) \
+  $(OPENROAD) scripts/b_start.tcl
+
+b-start-ss b-start-tt b-start-ff: b-start-%: $(B_START_DB) $(B_START_SPEF)
+	@mkdir -p $(LOGS)
+	for mode in $(B_START_MODES_$*); do \
+	  echo "== b-start at $* in $$mode mode"; \
+	  B_CORNER=$* B_MODE=$$mode $(B_START_RUN) 2>&1 | tee $(LOGS)/b_start_$*_$$mode.log; \
+	done
+
+b-start: b-start-ss b-start-tt b-start-ff
+	@echo "== b-start estimate"
+	B_CORNER=estimate $(B_START_RUN) 2>&1 | tee $(LOGS)/b_start.log
+
+# Revision B's cells against revision A's
+COMPARE_A_DB ?= $(A_BUILD)/6_final.odb
+COMPARE_B_DB ?= build/vtx_engine_b/6_final.odb
+compare-db: $(COMPARE_A_DB) $(COMPARE_B_DB)
+	@mkdir -p $(LOGS)
+	@echo "== compare-db"
+	COMPARE_A_DB=$(COMPARE_A_DB) COMPARE_B_DB=$(COMPARE_B_DB) $(OPENROAD) scripts/compare_db.tcl 2>&1 | tee $(LOGS)/compare_db.log
+
+# The same comparison with one flop moved by a site, which must fail
+compare-db-bad: $(COMPARE_A_DB)
+	@mkdir -p $(LOGS)
+	@echo "== compare-db on a moved flop"
+	COMPARE_A_DB=$(COMPARE_A_DB) COMPARE_WRITE_BAD=$(BUILD)/bad/compare_db.odb $(OPENROAD) scripts/compare_db.tcl \
+	  2>&1 | tee $(LOGS)/compare_db_write_bad.log
+	if COMPARE_A_DB=$(COMPARE_A_DB) COMPARE_B_DB=$(BUILD)/bad/compare_db.odb $(OPENROAD) scripts/compare_db.tcl \
+	    2>&1 | tee $(LOGS)/compare_db_bad.log; then \
+	  echo "compare-db passed a moved flop"; exit 1; \
+	fi
+	grep -q "^FAIL  flop .* moved from" $(LOGS)/compare_db_bad.log
+	@echo "compare-db failed on the moved flop, as it must"
+
+# Four-state reset simulation of a final netlist
+RESET_SIM_DB ?= $(BUILD)/6_final.odb
+reset-sim-netlist: $(RESET_SIM_DB)
+	@mkdir -p $(LOGS)
+	@echo "== reset-sim-netlist on $(RESET_SIM_DB)"
+	python3 scripts/reset_sim.py --db $(RESET_SIM_DB) --work $(BUILD)/reset_sim_netlist 2>&1 | tee $(LOGS)/reset_sim_netlist.log
+
+# The same simulation with the core reset synchronizer's output tied, which must fail
+reset-sim-netlist-bad: $(RESET_SIM_DB)
+	@mkdir -p $(LOGS)
+	@echo "== reset-sim-netlist on a tied reset synchronizer"
+	if python3 scripts/reset_sim.py --db $(RESET_SIM_DB) --bad --work $(BUILD)/reset_sim_netlist_bad \
+	    2>&1 | tee $(LOGS)/reset_sim_netlist_bad.log; then \
+	  echo "reset-sim-netlist passed a tied reset synchronizer"; exit 1; \
+	fi
+	grep -q "^FAIL  vtx_tvalid" $(LOGS)/reset_sim_netlist_bad.log
+	@echo "reset-sim-netlist failed on the tied reset synchronizer, as it must"
+
+# Scan capture with the clocks pulsed apart and together on a routed database
+CAPTURE_DB ?= $(BUILD)/6_final.odb
+CAPTURE_WORK ?= $(BUILD)/scan_capture
+CAPTURE_SPEF ?=
+scan-capture: $(CAPTURE_DB)
+	@mkdir -p $(LOGS)
+	@echo "== scan-capture on $(CAPTURE_DB)"
+	python3 scripts/scan_capture.py $(CAPTURE_DB) $(if $(CAPTURE_SPEF),--spef $(CAPTURE_SPEF)) \
+	  --work $(CAPTURE_WORK) 2>&1 | tee $(LOGS)/scan_capture.log
+
+# The same check with the scan enables of chain 3 tied high, which must fail
+scan-capture-bad: $(CAPTURE_DB)
+	@mkdir -p $(LOGS)
+	@echo "== scan-capture with chain 3's scan enables tied high"
+	if python3 scripts/scan_capture.py $(CAPTURE_DB) $(if $(CAPTURE_SPEF),--spef $(CAPTURE_SPEF)) --bad \
+	    --work $(CAPTURE_WORK)_bad 2>&1 | tee $(LOGS)/scan_capture_bad.log; then \
+	  echo "scan-capture passed a broken capture path"; exit 1; \
+	fi
+	grep -q "^FAIL shifted capture, clk alone: .* on chain 3$$" $(LOGS)/scan_capture_bad.log
+	@echo "scan-capture failed on the broken capture path, as it must"
+
 # Own checks on the final database, and each one on its bad input
-OWN_CHECKS := scan-shift reset-sim slvt-share hold-area utilization clock-tree
+OWN_CHECKS := scan-shift scan-capture reset-sim reset-sim-netlist slvt-share hold-area utilization \
+  clock-tree check-views
+ifeq ($(REVISION),b)
+OWN_CHECKS += compare-db
+endif
 own-checks:
 	status=0; \
 	for check in $(OWN_CHECKS); do \
@@ -287,10 +460,16 @@ own-checks:
 
 # Every level from the netlist to the GDS, then sign-off and the own checks
 # The run's figures go to runs/signoff.csv. It takes hours, so CI leaves it out.
-signoff: $(BUILD)/6_final.gds views
+signoff-revision: $(BUILD)/6_final.gds views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j 8 --record || status=1; \
+	signoff run signoff/$(CONFIG).toml -j 8 --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory REVISION=a signoff-revision || status=1; \
+	$(MAKE) --no-print-directory REVISION=b signoff-revision || status=1; \
 	exit $$status
 
 # Scan shift through every chain on the final netlist

@@ -304,5 +304,10 @@ cases. Each held for the plan as first written.
      - Capture pulses the two clocks in separate cycles, and ATPG treats
        them as separately controlled capture clocks. The specification and
        the integration notes state the rule.
-     - Not built yet: capture patterns come with ATPG, and the rule is in
-       the test plan of the integration notes
+     - ``make scan-capture`` (*Own scripts: scan shift and reset
+       simulation*, section *Scan capture check*), on revision A's final
+       database of the route_1 run: with the clocks pulsed apart every scan
+       flop takes its next state, and one common pulse misses hold on the 45
+       paths from ``ring.committed`` and the two request toggles into the
+       core, by up to 109.8 ps at the fast corner and 174.5 ps at the slow
+       one. ATPG patterns are still to come

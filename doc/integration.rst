@@ -6,14 +6,221 @@ track-trigger processor. The ports and registers are specified in the
 *Vertex engine interface*, and the function in the *Vertex engine
 specification*.
 
+Revisions
+---------
+
+The block is handed over in two revisions with the same function, ports,
+outline, pins and top module ``vtx_engine``. Revision A meets the base
+limits. Revision B is a timing ECO on revision A's routed database that
+adds the reliability limits: 10 ps of hold uncertainty and a 110 ps
+transition limit at every corner, against 5 ps and 160 ps in revision A.
+Both revisions name their module, macro and Liberty cell ``vtx_engine``,
+so one chip netlist holds one revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 30 30
+
+   * - Revision
+     - Files named
+     - Built by
+     - Views in
+   * - A
+     - ``vtx_engine``
+     - ``make views``
+     - ``build/vtx_engine/views``
+   * - B
+     - ``vtx_engine_b``
+     - ``make REVISION=b views``
+     - ``build/vtx_engine_b/views``
+
+Views
+-----
+
+Each revision has the files below, with ``NAME`` standing for
+``vtx_engine`` or ``vtx_engine_b``. The Liberty library of each file is
+named after it (``vtx_engine_b_ss``), and its cell is ``vtx_engine``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - File
+     - Corner
+     - Contents
+   * - ``NAME.gds``
+     - all
+     - Layout. The memories are empty cells, because the kit has no layout
+       for them.
+   * - ``NAME.lef``
+     - all
+     - Abstract of macro ``vtx_engine``, 263.52 by 131.76 um, with the
+       signal pins, the M7 supply straps and obstructions on M1 to M7
+   * - ``NAME.v``
+     - all
+     - Netlist of module ``vtx_engine``, without taps, fill and decap
+   * - ``NAME_func.sdc``
+     - all
+     - Functional constraints. Revision B's file ends with its hold
+       uncertainty and transition limit.
+   * - ``NAME_shift.sdc``
+     - all
+     - Scan shift constraints, with revision B's limits in its file
+   * - ``NAME_ss.spef``, ``NAME_tt.spef``, ``NAME_ff.spef``
+     - SS, TT, FF
+     - Extracted parasitics. ASAP7 has one set of extraction rules, so the
+       three files hold the same values.
+   * - ``NAME_ss.lib``
+     - SS, 0.63 V, 100 C
+     - Timing model of the functional mode
+   * - ``NAME_tt.lib``
+     - TT, 0.70 V, 25 C
+     - Timing model of the functional mode
+   * - ``NAME_ff.lib``
+     - FF, 0.77 V, 0 C
+     - Timing model of the functional mode
+
+Timing model
+~~~~~~~~~~~~
+
+Each Liberty file is written in an OpenROAD session that holds only its
+corner, because with several corners loaded the fast model takes the slow
+clock-to-output delays and hides hold misses at the top. The model times
+the functional constraints with ``scan_en`` and ``test_mode`` held low, as
+sign-off does, with propagated clocks and without the ports' driving cell.
+``write_timing_model`` would count the driver of the clock port into every
+arc, and the chip times its own drivers.
+
+The model holds:
+
+- a setup and a hold arc of each input against ``clk`` or ``ring_clk``,
+  which include the block's own clock latency to its registers;
+- a clock-to-output table of each output against its load;
+- the earliest and latest clock latency to the registers behind ``clk``
+  and ``ring_clk``.
+
+The model leaves out four things that you must add at the chip:
+
+- The block's OCV derates. The chip's cell derate reaches the
+  clock-to-output arcs, but not the setup and hold arcs.
+- The earliest clock-to-output. The model gives each output its latest
+  arrival. Allow the difference in the hold of the logic that an output
+  drives, or time the chip flat.
+- The origin of the port budgets. The block's constraints count every port
+  budget from the mean clock arrival at its registers, and the model's
+  arcs count from the clock pins.
+- The reset bounds (see *Resets*). The model gives ``rst_n`` and
+  ``ring_rst_n`` a setup arc against their clock, which comes from the
+  bound on the path to the first synchronizer stage.
+
+The table gives these figures for revision A's current final database, as the
+read-back check measures them with the 5% derates of the block's
+constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 15 15 15 15 15
+
+   * - Corner
+     - Derates add to input setup
+     - Derates add to input hold
+     - Derates add to clock-to-output
+     - Earliest clock-to-output below the model's
+     - Mean arrival of ``clk``
+     - Mean arrival of ``ring_clk``
+   * - SS
+     - 34.3 ps
+     - 29.2 ps
+     - 26.4 ps
+     - 18.2 ps
+     - 309.9 ps
+     - 123.3 ps
+   * - TT
+     - 24.1 ps
+     - 21.2 ps
+     - 19.2 ps
+     - 12.4 ps
+     - 234.1 ps
+     - 94.2 ps
+   * - FF
+     - 19.1 ps
+     - 17.0 ps
+     - 15.4 ps
+     - 9.2 ps
+     - 191.8 ps
+     - 77.6 ps
+
+No port path of the model passes through a memory, because every input and
+output is registered. The memories' typical-only view (see *Estimates*)
+therefore reaches the chip only through a flat analysis with the netlist
+and SPEF.
+
+Read-back check
+~~~~~~~~~~~~~~~
+
+``make check-views`` reads the views back as you would. OpenROAD reads the
+abstract with the kit's technology LEF and checks that the macro has the
+die's size, that every port of the netlist has a pin and every signal pin
+a port, that each pin lies on the edge of its interface, and that VDD and
+VSS have M7 straps. OpenSTA reads both modes' constraints on the netlist
+alone, and fails on any name that the netlist lacks. At each corner, it
+then times the netlist with the SPEF on the kit's libraries, and the
+Liberty inside a wrapper with the same ports. Both read the functional
+constraints without the commands that the model sets aside (driving cell,
+derates, port delays), keep the 10 fF output load, and compute each
+input's setup and hold and each output's clock-to-output as
+``write_timing_model`` does.
+
+Each arc of the model must agree with the block within 5 ps, which is
+revision A's hold uncertainty, so that a disagreement is absorbed by the
+margin that the constraints keep at every register. A tolerance of 2%
+would allow 9 ps on a clock-to-output of 460 ps, more than that margin. An
+arc in one and not in the other fails, as does a view that cannot be read,
+a SPEF that leaves a loaded net without parasitics, and any warning while
+the constraints or the Liberty are read. ``make check-views-bad`` runs the
+check on a copy that lacks the LEF pin of ``vtx_tlast`` and has the SS
+clock-to-output of ``vtx_tvalid`` scaled by 1.25, and fails when the check
+passes. The check also prints the figures of the table in *Timing model*,
+without judging them.
+
+On revision A's current final database the check passed in 6 minutes. The
+worst disagreements were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - Input setup and hold (208 and 206 arcs)
+     - Clock to output (166 arcs)
+     - Output
+   * - SS
+     - 0.00 ps
+     - -3.6 ps
+     - ``vtx_tdata[57]``
+   * - TT
+     - 0.00 ps
+     - -3.3 ps
+     - ``vtx_tdata[57]``
+   * - FF
+     - 0.00 ps
+     - -3.5 ps
+     - ``vtx_tdata[57]``
+
+The input arcs agree exactly, because both sides compute them with the same
+timer from the same parasitics. The model's clock-to-output is early by a
+few ps, because its table moves the block's own output wire onto the
+driver's load axis.
+
 Outline and pins
 ----------------
 
-The block is a 2:1 rectangle, long east-west. The track input ``trk_*``
-lies on the west edge, where the track finder abuts, the vertex output
-``vtx_*`` on the east edge, the register ring ``ring_*`` on the south edge,
-and ``clk``, ``rst_n``, ``scan_*`` and ``test_mode`` on the north edge. The
-outline is fixed at RTL freeze, and the run records give its current size.
+The block is a 2:1 rectangle, 263.52 by 131.76 um, long east-west. The
+track input ``trk_*`` lies on the west edge on M4, where the track finder
+abuts, and the vertex output ``vtx_*`` on the east edge on M4. The register
+ring ``ring_*`` lies on the south edge on M5, and ``clk``, ``rst_n``,
+``scan_*`` and ``test_mode`` on the north edge on M5. The block routes
+signals on M1 to M7 and leaves M8 and M9 to the chip.
 
 Clocks and resets
 -----------------
@@ -41,7 +248,23 @@ Clocks and resets
 
 Port budgets count from the mean clock arrival at the block's registers:
 420 ps for the track input, 520 ps for the vertex output and 8 ns for the
-ring, each at the slow corner.
+ring.
+
+Resets
+~~~~~~
+
+In functional mode, ``rst_n`` and ``ring_rst_n`` are asserted
+asynchronously and released through the block's reset synchronizers. The
+functional constraints bound each of them from its port to 1 ns, without
+clock latency, and check no removal, because the second synchronizer
+stage takes a release near a clock edge. Drive them as asynchronous
+signals and time them at the chip the same way, not by the model's setup
+arc.
+
+In shift mode the tester holds both resets deasserted (high) and static
+for the whole shift, and the shift constraints state this by case
+analysis. They time no path from either reset, so a reset that changes
+during the shift lies outside what the block is signed off for.
 
 Register ring
 -------------
@@ -56,15 +279,15 @@ node.
 Test
 ----
 
-In shift mode hold ``scan_en`` and ``test_mode`` high and drive ``clk`` and
-``ring_clk`` from one tester source at up to 100 MHz. Eight chains run from
-``scan_in[i]`` to ``scan_out[i]``, and chain 7 ends with the ring-domain
-flops behind a lockup latch.
+In shift mode hold ``scan_en`` and ``test_mode`` high, hold both resets
+high, and drive ``clk`` and ``ring_clk`` from one tester source at up to
+100 MHz. Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, and
+chain 7 ends with the ring-domain flops behind a lockup latch.
 
-For capture, pulse ``clk`` and ``ring_clk`` in separate cycles, never both
-in one cycle, and set up ATPG with two separately controlled capture
-clocks. The paths between the two domains are not timed for hold against
-each other, so a common capture pulse can fail on good silicon.
+For capture, pulse ``clk`` and ``ring_clk`` in separate capture cycles,
+never both in one cycle, and set up ATPG with two separately controlled
+capture clocks. The paths between the two domains are not timed for hold
+against each other, so a common capture pulse can fail on good silicon.
 
 Power
 -----
@@ -81,3 +304,16 @@ block's lower edge. That gives 144 feed points a net, one at each crossing
 with an M7 strap of the same net. A chip grid with a wider M8 pitch feeds
 the block at fewer points and needs its own analysis. The drop in the
 chip's M8 and M9 grid comes on top.
+
+Estimates
+---------
+
+The kit gives the memories (``fakeregfile_64x64`` and
+``fakeregfile_128x64``) only a typical timing view. The block reads it at
+every corner with a 10% derate, so the following figures are estimates:
+
+- the setup and hold of every path into and out of the 16 memories at SS
+  and FF, inside the block;
+- every power figure, including the drop analysis. Each memory counts the
+  specification's 2.0 mW (64x64) or 2.5 mW (128x64), made up of its Liberty
+  power and a fixed addition.

@@ -215,123 +215,154 @@ synchronizer releases, are discarded, and ``ring_out_valid`` is low then.
 Registers
 ~~~~~~~~~
 
+Every register is 32 bits wide on the ring. The bits that a register does
+not hold read as zero, and a write drops them. The access types are RW
+(reads back what was written), RO (read-only, a write is ignored with done
+set), and WS (any write starts an action, and a read gives 1 while that
+action is pending). A read of an unused address gives zero with done set,
+and a write to it is ignored with done set.
+
 .. list-table::
    :header-rows: 1
-   :widths: 8 18 8 8 12 46
+   :widths: 7 17 7 6 13 50
 
    * - Addr
      - Name
-     - Access
      - Bits
-     - Default
-     - Function
+     - Access
+     - Reset value
+     - Function and side effects
    * - 0x00
      - CUT
-     - rw
-     - 18
+     - 17:0
+     - RW
      - 144
-     - chi-square cut, LSB 2^-4 (default 9.0)
+     - Chi-square cut, LSB 2^-4 (default 9.0). A write lands in the working
+       copy only.
    * - 0x01
      - VTX_CAP
-     - rw
-     - 3
+     - 2:0
+     - RW
      - 4
-     - most vertices per event, used as min(max(value, 1), 4)
+     - Most vertices per event, used as min(max(value, 1), 4). Working
+       copy only.
    * - 0x02
      - FIT_CAP
-     - rw
-     - 4
+     - 3:0
+     - RW
      - 14
-     - most fits per event, used as min(max(value, 1), 14)
+     - Most fits per event, used as min(max(value, 1), 14). Working copy
+       only.
    * - 0x03
      - MIN_TRACKS
-     - rw
-     - 8
+     - 7:0
+     - RW
      - 2
-     - fewest tracks per vertex, used as max(value, 2)
+     - Fewest tracks per vertex, used as max(value, 2). Working copy only.
    * - 0x04
      - FIT_BUDGET
-     - rw
-     - 10
+     - 9:0
+     - RW
      - 824
-     - fit window in cycles. Values of 656 and above allow all 14 fits.
+     - Fit window in cycles. Values of 656 and above allow all 14 fits.
+       Working copy only.
    * - 0x08
      - COMMIT
-     - rw
-     - 1
      - 0
-     - a write starts a commit. Reads give 1 while a commit is pending.
+     - WS
+     - 0
+     - A write copies the five working registers into the committed copy
+       and starts a transfer to the core. The write is refused while a
+       commit is pending or the core is in reset. The core captures the
+       committed copy into its staging copy and uses it from the next fit
+       start.
    * - 0x09
      - SNAPSHOT
-     - rw
-     - 1
      - 0
-     - a write starts a counter snapshot. Reads give 1 while it is pending.
+     - WS
+     - 0
+     - A write makes the core copy every counter into the snapshot
+       registers. The write is refused while a snapshot is pending or the
+       core is in reset.
    * - 0x0A
      - STATUS
-     - r
-     - 3
+     - 2:0
+     - RO
      - 0
-     - bit 0: core in reset; bit 1: commit pending; bit 2: snapshot pending
+     - Bit 0: the core is in reset. Bit 1: a commit is pending. Bit 2: a
+       snapshot is pending.
    * - 0x10
      - EVENTS
-     - r
-     - 32
+     - 31:0
+     - RO
      - 0
-     - accepted events
+     - Accepted events
    * - 0x11
      - TRACKS
-     - r
-     - 32
+     - 31:0
+     - RO
      - 0
-     - accepted track words
+     - Accepted track words
    * - 0x12
      - DROP_EVENTS
-     - r
-     - 32
+     - 31:0
+     - RO
      - 0
-     - early events dropped
+     - Early events dropped
    * - 0x13
      - DROP_TRACKS
-     - r
-     - 32
+     - 31:0
+     - RO
      - 0
-     - track words dropped or discarded
+     - Track words dropped or discarded
    * - 0x14
      - BUDGET_STOPS
-     - r
-     - 32
+     - 31:0
+     - RO
      - 0
-     - events that ended with the ``budget`` flag
+     - Events that ended with the ``budget`` flag
    * - 0x15
      - FITS
-     - r
-     - 32
+     - 31:0
+     - RO
      - 0
-     - fits started
+     - Fits started
    * - 0x16
      - MAX_EVENT_CYCLES
-     - r
-     - 32
+     - 9:0
+     - RO
      - 0
-     - the most fit cycles of one event (``event_cycles``)
+     - The most fit cycles of one event (``event_cycles``)
    * - 0x17
      - MAX_LOOP_CYCLES
-     - r
-     - 32
+     - 7:0
+     - RO
      - 0
-     - the longest strip loop seen, from a pass's last read to the next
-       pass's first read
+     - The longest strip loop seen, from a pass's last read to the next
+       pass's first read. It stops at 255.
 
-Writable registers store the bits shown and read back as written. The
-bits above them read as zero. A read of any other address gives zero with
-done set. A write to a read-only or unused address is ignored with done
-set. Registers 0x00 to 0x04 are the configuration registers. A write lands
-in the working copy, which reads back. An accepted commit copies all five
-into the committed copy, and only the committed copy reaches the core.
+Registers 0x00 to 0x04 are the configuration registers. They exist three
+times: the working copy on the ring, which a write changes and a read
+returns, the committed copy on the ring, which only a commit changes, and
+the core's staging copy, which the transfer loads. A ring reset returns the
+working and committed copies to the reset values above. A core reset
+returns the staging copy and the core's active configuration to them, and
+the core then takes the committed copy again.
 
-The counters live in the core, count from the core reset and wrap at
-2^32. You read them from the snapshot registers, after a snapshot.
+The counters live in the core. They count from the core reset, and the six
+event counters wrap at 2^32. MAX_EVENT_CYCLES and MAX_LOOP_CYCLES hold the
+largest value seen. A counter read gives the snapshot register, never the
+live count, and is refused with zero data while a snapshot is pending or
+the core is in reset. Reads have no side effect. A core reset loads the
+snapshot registers with the cleared counters, so a counter read after it
+gives zero. A ring reset leaves the snapshot registers as they are.
+
+A commit or a snapshot is pending for two ring cycles. The core captures
+about six core cycles after the request, and its acknowledge then crosses
+back through a two-stage synchronizer. Frames arrive at least eight ring
+cycles apart, so a commit is refused only while the core is in reset or
+during the transfer that follows a core reset, and a snapshot only while
+the core is in reset.
 
 Accesses that meet
 ~~~~~~~~~~~~~~~~~~
@@ -366,8 +397,7 @@ Accesses that meet
    * - Commit against fit start
      - The core copies staging to active at each fit start (t = 896). A
        capture into staging in the same cycle as a fit start is used from
-       the next event's fit start. A commit is pending for about 4 ring
-       cycles.
+       the next event's fit start.
    * - Ring reset while a commit is pending
      - The commit may or may not reach staging. The ring leaves reset with
        no commit pending and with default registers, and the core keeps
@@ -378,10 +408,16 @@ Accesses that meet
        a capture.
    * - Core reset
      - The core's staging and active configuration return to the defaults
-       and the counters to zero. When the core leaves reset, the ring
-       starts a transfer of the committed copy by itself, so the core takes
-       the last committed configuration for the next fit start. Writes that
-       were not committed stay in the working copy and are not used.
+       and the counters to zero. When the ring sees the core leave reset,
+       it starts a transfer of the committed copy by itself, so the core
+       takes the last committed configuration for the next fit start.
+       STATUS bit 1 is set for the two ring cycles of that transfer, and a
+       COMMIT write then is refused. Writes that were not committed stay in
+       the working copy and are not used.
+   * - Write to COMMIT performed in the first ring cycle after the ring
+       sees the core leave reset
+     - Performed. The committed copy takes the working copy, and the
+       transfer that the core reset starts carries it to the core.
    * - Frame cut by a ring reset
      - Discarded. The node discards input up to the next idle cycle after
        the reset ends.

@@ -160,3 +160,134 @@ the timer cannot find a net or pin that the SPEF names, because that net
 would keep no parasitics in the timing model. An instance or net name that
 holds brackets other than a bus index (``scan_in[2]_buffer``) is written
 escaped and then not found, so the flow must not create such names.
+
+Revision B checks
+-----------------
+
+Revision B is a timing ECO on revision A's routed database. Its limits are
+10 ps of hold uncertainty and 110 ps of transition at every corner, and the
+ECO keeps the RTL, the memories and the flops as they are, may only resize
+clock buffers, inverters and gates, and adds or moves fewer than 4% of
+revision A's standard cells. Two scripts serve it: ``scripts/b_start.tcl``
+measures what the ECO must fix on revision A, and ``scripts/compare_db.tcl``
+compares revision B's database with revision A's. The share is counted
+against revision A's standard cells, with taps, fill and memories left
+out, as in the other layout checks.
+
+Starting point
+~~~~~~~~~~~~~~
+
+``scripts/b_start.tcl`` reads revision A's final database and its
+extracted parasitics (``B_START_DB`` and ``B_START_SPEF``, by default
+``$BUILD_DIR/6_final.odb`` and ``6_final.spef``), one corner and one mode
+a session: ``B_CORNER=ss``, ``tt`` or ``ff`` and ``B_MODE=func`` or
+``shift``. The constraints of the mode are read with propagated clocks and
+``SIGNOFF_MODE`` set, so that the test inputs are held by case analysis as
+in sign-off. The parasitics are read before the constraints and again
+after them, because the port budgets take their reference register from
+clock arrivals that need the parasitics. Read the other way round, the
+worst hold slack at SS moved from 6.5 ps, which sign-off reports, to
+-4.0 ps. Hold is timed twice, first at the constraints' own uncertainty
+and then at 10 ps. The script sets the 10 ps after reading the constraints
+and reads back from one endpoint what the constraints had, so that a
+larger figure there is kept.
+
+A session prints:
+
+- the hold endpoints that miss, with their count, worst slack and TNS, and
+  how many are memory inputs, scan inputs (``SI`` of a flop) and others;
+- the pins over 110 ps, split into clock pins and data pins. A pin counts
+  as a clock pin when its net belongs to a clock tree, traced from the
+  clock ports through buffers, inverters and clock gates. The count must
+  agree with the timer's own, or the session fails;
+- each net over the limit with its driver swapped in the session to the
+  largest cell of the same function, row height and threshold voltage,
+  measured and swapped back. A net is fixed by a resize when its pins then
+  stay within 110 ps and the larger input of the driver raises no net that
+  feeds it over the limit. It needs a buffer otherwise, as does a net that
+  a port drives. A clock net that needs a buffer is listed by name, because
+  revision B may not add one.
+
+Each session writes its findings to ``$BUILD_DIR/b_start/CORNER_MODE.txt``.
+``B_CORNER=estimate`` then reads the five files of ``ss`` and ``ff`` in
+both modes and ``tt`` in ``func``, and fails when one is missing or when
+they come from different databases. It estimates the cells that the ECO
+adds and moves by these rules:
+
+- every hold endpoint that misses in some session gets its own delay
+  cells, its deficit divided by the delay of one hold cell and rounded up,
+  in the session that needs the most. The delay of a hold cell at a corner
+  is the median of the delay cells that hold repair placed in revision A;
+- every data net that a resize cannot fix gets one buffer;
+- every resized driver is counted as moved, because a larger cell may not
+  fit where it stands.
+
+The estimate fails when the cells added and moved reach 4% of revision A's
+standard cells. Like every check, a session fails when it cannot run: a
+missing database or parasitics file, a parasitics file that names nets the
+design lacks, or no hold delay cell to measure.
+
+.. code-block:: text
+
+   make b-start
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Figure
+     - Meaning
+   * - ``b_MODE_CORNER_hold_endpoints``, ``_hold_worst_ps``, ``_hold_tns_ps``
+     - Hold misses at 10 ps of uncertainty
+   * - ``b_MODE_CORNER_hold_memory_inputs``, ``_hold_scan_inputs``,
+       ``_hold_other``
+     - The same endpoints by kind
+   * - ``b_MODE_CORNER_slew_pins``, ``_slew_clock_pins``,
+       ``_slew_data_pins``, ``_slew_worst_ps``
+     - Pins over 110 ps
+   * - ``b_MODE_CORNER_slew_nets_resized``, ``_slew_nets_buffered``,
+       ``_clock_nets_unresolved``
+     - Nets over 110 ps by the fix they need
+   * - ``b_estimate_cells_added``, ``b_estimate_cells_moved``,
+       ``b_estimate_change_pct``
+     - The estimate against the 4% limit
+
+Comparing revision B with revision A
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/compare_db.tcl`` reads revision A's database (``COMPARE_A_DB``,
+by default ``$BUILD_DIR/6_final.odb``) and revision B's
+(``COMPARE_B_DB``), and compares every cell by instance name. Fill is left
+out, because the ECO fills the rows again. A cell is added or removed when
+its name is in one database only, resized when its master differs, and
+moved when its origin or orientation differs.
+
+The comparison fails when:
+
+- a flop, latch or memory changed its master, origin or orientation, was
+  removed, or is new in revision B;
+- a clock cell of revision A was removed or moved, or took a master of
+  another function. The clock cells are the buffers, inverters and clock
+  gates that revision A's clock trees pass through, traced from the clock
+  ports of the functional constraints. Another size or threshold voltage
+  of the same function passes;
+- a net of revision A's clock trees lost or gained a connection, so that
+  no clock cell is rewired and no cell joins a tree. The enable and test
+  pins of a clock gate are data pins and may be rebuffered;
+- a port is missing, new, or has other pin shapes;
+- the cells added and moved reach 4% of revision A's standard cells.
+
+The script prints the first twenty names of each kind of change, then one
+``FAIL`` line for each fault, and ends with ``cells_added``,
+``cells_removed``, ``cells_moved``, ``cells_resized`` and
+``cells_changed_pct``.
+
+With ``COMPARE_WRITE_BAD=PATH`` the script instead moves the first flop of
+revision A one site to the east and writes the copy to ``PATH``.
+``make compare-db-bad`` writes that copy to ``$BUILD_DIR/bad/compare_db.odb``,
+compares revision A with it, and fails when the comparison passes.
+
+.. code-block:: text
+
+   make compare-db COMPARE_B_DB=path/to/revision_b.odb
+   make compare-db-bad

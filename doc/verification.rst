@@ -413,7 +413,12 @@ the current RTL:
        *Own scripts: scan shift and reset simulation*. Its run on the final
        netlist is part of ``make signoff``.
    * - Scan capture with separate clocks
-     - Not written. Once ATPG patterns exist, a capture simulation on the
-       final netlist must pulse ``clk`` and ``ring_clk`` in separate cycles
-       and check the captured values of the ring registers, the staging
-       copy and the counter snapshot (*Design review*, R5).
+     - Written (``make scan-capture``) and run on revision A's final
+       database of the route_1 run, see *Own scripts: scan shift and reset
+       simulation*, section *Scan capture check*. Each clock pulsed alone
+       captures every scan flop's next state, in zero-delay simulation
+       through the chains and in timing simulation at the fast corner. One
+       common pulse misses hold on all 45 paths from the ring into the core
+       (worst -109.8 ps fast, -174.5 ps slow), and the timing simulation
+       shows the race on both request synchronizers. The states are random,
+       not ATPG patterns, which are not run.

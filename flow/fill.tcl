@@ -2,7 +2,7 @@
 
 set flow_corners {slow fast}
 source flow/setup.tcl
-open_stage $build/5_2_route.odb
+open_stage $build/5_3_eco.odb
 
 # Fill the rows
 # Each threshold voltage has its own rows of implant, so each gets its own fillers.

@@ -16,6 +16,9 @@ write_verilog -remove_cells {TAPCELL* FILLER*} $build/6_final.v
 set ::clock_tree_built 1
 read_constraints constraints/vtx_engine_func.sdc
 read_constraints constraints/vtx_engine_flow.sdc
+if {[info exists ::env(REVISION_SDC)]} {
+  read_constraints $::env(REVISION_SDC)
+}
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 foreach corner $flow_corners {

@@ -33,16 +33,18 @@ proc route_changes {report} {
   global_route -end_incremental -congestion_report_file $report
 }
 
+# Slew and capacitance keep a margin for the estimate's error, which left
+# 155 pins over the limit after extraction in the first pass.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 route_changes $reports/5_1_congestion_design.rpt
 
 # Repair hold on the routed estimate
 # Setup is not repaired here. At 111,000 cells setup repair on the routed
-# estimate ran 25 minutes without finishing its first pass, so setup stays
-# as the tree's repair left it.
+# estimate ran 25 minutes without finishing its first pass, so setup is left
+# to the repair on the extracted routes. Hold repair keeps 20 ps of setup.
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+repair_timing -hold -hold_margin 10 -setup_margin 20 -max_buffer_percent 20
 route_changes $reports/5_1_congestion_timing.rpt
 check_placement -verbose
 

@@ -45,7 +45,29 @@ proc report_stage {stage} {
     puts $summary [format "%-3s %7d %5.1f%%" $vt $count [expr {100.0 * $count / $cells}]]
   }
   close $summary
+  report_hold_on_setup_paths $reports/${stage}_hold_on_setup.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
   puts [exec cat $reports/${stage}_summary.txt]
   puts [exec head -c 3000 $reports/${stage}_electrical.txt]
+}
+
+# List the hold cells that sit on a failing setup path
+proc report_hold_on_setup_paths {file_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match hold* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} continue
+    set slack [get_property [sta::find_pin "[$inst getName]/Y"] slack_max]
+    if {$slack < 0.0} {
+      lappend found [list $slack [$inst getName] [[$inst getMaster] getName]]
+    }
+  }
+  set report [open $file_name w]
+  puts $report "[llength $found] hold cells on failing setup paths"
+  foreach entry [lsort -real -index 0 $found] {
+    puts $report [format "%8.1f %s %s" {*}$entry]
+  }
+  close $report
+  puts "[llength $found] hold cells on failing setup paths"
 }

@@ -27,8 +27,38 @@ if {[info exists ::env(VIEWS_DIR)]} {
 if {![file exists $database]} {
   error "missing database $database"
 }
+
+# Name the files by revision
+# Both revisions keep the top module vtx_engine, so only the file and
+# library names tell them apart (vtx_engine_b_ss.lib holds cell vtx_engine).
+set name $design
+if {[info exists ::env(VIEWS_NAME)]} {
+  set name $::env(VIEWS_NAME)
+}
 file mkdir $views
-puts "writing the $corner views of $database into $views"
+puts "writing the $corner views of $database into $views as $name"
+
+# Join each mode's constraints with the revision's own
+# Revision B reads its limits after each mode's file, so its views carry one
+# file a mode with both.
+proc mode_constraints {sdc} {
+  set files [list $sdc]
+  if {[info exists ::env(REVISION_SDC)]} {
+    lappend files $::env(REVISION_SDC)
+  }
+  set text {}
+  foreach file $files {
+    if {![file exists $file]} {
+      error "missing constraints $file"
+    }
+    set source [open $file]
+    append text [read $source]
+    close $source
+  }
+  return $text
+}
+set func_text [mode_constraints constraints/vtx_engine_func.sdc]
+set shift_text [mode_constraints constraints/vtx_engine_shift.sdc]
 open_stage $database
 set block [ord::get_db_block]
 proc step_done {what} {
@@ -48,26 +78,28 @@ if {$corner eq "ss"} {
       }
     }
   }
-  write_verilog -remove_cells $physical $views/$design.v
+  write_verilog -remove_cells $physical $views/$name.v
   step_done "netlist written"
 
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_abstract_lef -bloat_occupied_layers $views/$name.lef
   step_done "abstract LEF written"
 
-  file copy -force constraints/vtx_engine_func.sdc constraints/vtx_engine_shift.sdc $views
-  step_done "constraints copied"
+  foreach {mode text} [list func $func_text shift $shift_text] {
+    set target [open $views/${name}_$mode.sdc w]
+    puts -nonewline $target $text
+    close $target
+  }
+  step_done "constraints written"
 }
 
 # Drop the ports' driving cell from the functional constraints
 # write_timing_model would count the driver of the clock port into every
 # arc of the model, and the top's own drivers into this block are timed at
 # the top.
-set source [open constraints/vtx_engine_func.sdc]
-set lines [split [read $source] \n]
-close $source
+set lines [split $func_text \n]
 set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
 if {[llength $kept] == [llength $lines]} {
-  error "constraints/vtx_engine_func.sdc sets no driving cell to drop"
+  error "the functional constraints set no driving cell to drop"
 }
 set model_sdc $build/views_$corner.sdc
 set target [open $model_sdc w]
@@ -75,7 +107,11 @@ puts $target [join $kept \n]
 close $target
 
 # Time the functional mode before the parasitics are read
-# A load that the constraints set after read_spef is timed wrongly.
+# The constraints hold scan_en and test_mode low only under SIGNOFF_MODE, as
+# sign-off times this mode. Without it the model would carry the test-mode
+# reset bypass and the scan paths as functional arcs. A load that the
+# constraints set after read_spef is timed wrongly.
+set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_constraints $model_sdc
 
@@ -91,20 +127,20 @@ if {$routed == 0} {
 }
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/${design}_$corner.spef
+write_spef $views/${name}_$corner.spef
 step_done "parasitics of $routed nets extracted"
 
 # Read the parasitics back and stop on any name the design lacks
 # A net that the timer cannot find keeps no parasitics in the timing model.
 utl::teeStringBegin
-read_spef $views/${design}_$corner.spef
+read_spef $views/${name}_$corner.spef
 set log [utl::teeStringEnd]
 set unread [regexp -all -line {^\[WARNING STA-16\d\d\]} $log]
 if {$unread} {
-  error "$unread lines of ${design}_$corner.spef name nets or pins that the design lacks"
+  error "$unread lines of ${name}_$corner.spef name nets or pins that the design lacks"
 }
 step_done "parasitics read back"
 
 # Write the timing model of the functional mode
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+write_timing_model -library_name ${name}_$corner -cell_name $design $views/${name}_$corner.lib
 step_done "timing model written"

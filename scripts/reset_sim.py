@@ -6,10 +6,11 @@ import json
 import os
 import re
 import shutil
-import subprocess
 import sys
 import time
 from pathlib import Path
+
+from scan_shift import CELL_SUFFIX, CheckError, base_name, log, read_netlist, run, write_cell_models, write_netlist
 
 ROOT = Path(__file__).resolve().parent.parent
 KIT_CELLS = ("ICGx1_ASAP7_75t_L", "DFFASRHQNx1_ASAP7_75t_L")
@@ -53,27 +54,9 @@ BAD_FILE = "rtl/vtx_seq_output.sv"
 BAD_FROM = "    if (rst) begin\n      sending <= 1'b0;\n      next_index <= '0;\n      vtx_tvalid <= 1'b0;\n"
 BAD_TO = "    if (rst) begin\n      sending <= 1'b0;\n      next_index <= '0;\n"
 
-
-class CheckError(Exception):
-    pass
-
-
-def log(message):
-    print(message, flush=True)
-
-
-def run(command, timeout):
-    try:
-        result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
-    except FileNotFoundError:
-        raise CheckError(f"{command[0]} is not installed")
-    except subprocess.TimeoutExpired:
-        raise CheckError(f"{command[0]} ran past {timeout} s")
-    if result.returncode != 0:
-        sys.stdout.write(result.stdout[-4000:])
-        sys.stdout.write(result.stderr[-4000:])
-        raise CheckError(f"{command[0]} exited with {result.returncode}")
-    return result
+# Tie this synchronizer's output to its released level for the bad netlist run
+BAD_SYNCHRONIZER = "core_reset.second_stage"
+NETLIST_FIGURE = "reset_netlist_unknown_outputs"
 
 
 # Take the two kit cells that the RTL names, renamed from the kit's RVT models
@@ -139,18 +122,79 @@ def break_reset(files, work):
     return copied
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Four-state reset simulation of the RTL")
-    parser.add_argument("--work", type=Path, default=Path("build/vtx_engine/reset_sim"))
-    parser.add_argument("--bad", action="store_true", help="run on a copy with one reset removed, which must fail")
-    parser.add_argument("--timeout", type=int, default=300, help="seconds for each tool")
-    arguments = parser.parse_args()
+def plain_name(name):
+    return name[1:] if name.startswith("\\") else name
 
-    started = time.time()
-    work = arguments.work.resolve()
-    work.mkdir(parents=True, exist_ok=True)
 
-    # Sources
+# Delay the output of every flop and latch model that the netlist uses
+# The clock reaches each flop through its own number of zero-delay buffers
+# and gates. Yosys writes the models with nonblocking updates, so each clock
+# edge settles before any flop output moves, and the delay keeps that order
+# whatever the simulator's event order. The clock gates drive clocks and
+# stay without a delay.
+def delay_sequential_models(models, masters, work):
+    delayed = []
+
+    def delay(found):
+        module = found.group(0)
+        name = found.group(1)
+        if name not in masters or "always" not in module or base_name(name).startswith("ICG"):
+            return module
+        module, count = re.subn(r"^(\s*assign) (QN?) = (IQN?);$", rf"\1 #{FLOP_DELAY} \2 = \3;", module, flags=re.M)
+        if count != 1:
+            raise CheckError(f"the model of {name} has no single state output to delay")
+        delayed.append(name)
+        return module
+
+    text = re.sub(r"^module\s+(\w+)\b.*?^endmodule", delay, models.read_text(), flags=re.M | re.S)
+    path = work / "cells_delayed.v"
+    path.write_text("`timescale 1ns/1ps\n" + text)
+    return path, delayed
+
+
+# Tie the output of the core reset synchronizer high in a copy of the netlist
+def tie_synchronizer(netlist, cells, work):
+    name = next((name for name in cells if plain_name(name) == BAD_SYNCHRONIZER), None)
+    if name is None or not base_name(cells[name][0]).startswith("DFFASRHQN"):
+        raise CheckError(f"the netlist has no reset synchronizer flop {BAD_SYNCHRONIZER}")
+    net = cells[name][1].get("QN", "")
+    text = netlist.read_text()
+    start = text.index(f" {name} ")
+    end = text.index(";", start)
+    statement = text[start:end]
+    cut = re.sub(r"\.QN\([^()]*\)", ".QN()", statement, count=1)
+    if not net or cut == statement:
+        raise CheckError(f"could not cut the output of {BAD_SYNCHRONIZER}")
+    close = text.index("endmodule", end)
+    tied = work / "netlist_tied.v"
+    tied.write_text(text[:start] + cut + text[end:close] + f" assign {net} = 1'b1;\n" + text[close:])
+    log(f"bad netlist: the output of {BAD_SYNCHRONIZER} ({plain_name(net)}) tied high in a copy")
+    return tied
+
+
+# Name the cell behind each scan_out bit, through its port buffer
+def scan_out_drivers(cells, drivers):
+    names = []
+    for bit in range(8):
+        net = f"scan_out[{bit}]"
+        name = "nothing"
+        while net in drivers:
+            name, pin = drivers[net]
+            if name == "assign":
+                name = f"an assignment from {pin}"
+                net = pin
+                continue
+            master, pins = cells[name]
+            if not re.match(r"(BUF|HB)", base_name(master)):
+                name = f"{plain_name(name)} ({base_name(master)})"
+                break
+            net = pins.get("A", "")
+        names.append(name)
+    return names
+
+
+# Compile the RTL, its memory models and the two kit cells
+def build_rtl(arguments, work):
     design = json.loads((ROOT / "design.json").read_text())
     files = design["files"]
     missing = [file for file in files if not (ROOT / file).is_file()]
@@ -167,17 +211,57 @@ def main():
         raise CheckError("no memory models in rtl/models")
     kit_cells = write_kit_cells(work)
 
-    # Compile
     log(f"compiling with iverilog: {len(sources)} RTL files, {len(macros)} memory models, {len(KIT_CELLS)} kit cells")
     simulation = work / "reset_sim.vvp"
     if simulation.exists():
         simulation.unlink()
     run(["iverilog", "-g2012", "-o", str(simulation), "-s", "vtx_reset_sim_tb",
          str(ROOT / "tb/vtx_reset_sim_tb.sv"), *sources, *macros, str(kit_cells)], arguments.timeout)
+    return simulation
 
-    # Simulate
+
+# Compile the netlist of a database with the kit's cells and the memory models
+def build_netlist(arguments, work, started):
+    database = arguments.db.resolve()
+    if not database.is_file():
+        raise CheckError(f"{database} does not exist")
+    if database.suffix == ".odb":
+        log(f"writing the netlist of {database} without taps, fill and decap")
+        (work / "netlist.v").unlink(missing_ok=True)
+        netlist = write_netlist(database, work)
+    else:
+        netlist = database
+    log(f"reading {netlist}")
+    cells, drivers = read_netlist(netlist)
+    masters = {master for master, _ in cells.values() if CELL_SUFFIX.match(master)}
+    macros = sorted((ROOT / "rtl/models").glob("*.sv"))
+    memories = {master for master, _ in cells.values() if not CELL_SUFFIX.match(master)}
+    unmodelled = memories - {macro.stem for macro in macros}
+    if unmodelled:
+        raise CheckError(f"no model in rtl/models of {' '.join(sorted(unmodelled))}")
+    log(f"{len(cells)} cells of {len(masters)} kinds and {len(memories)} memory kinds")
+    if arguments.bad:
+        netlist = tie_synchronizer(netlist, cells, work)
+
+    log("writing the cell models from the kit's slow-corner Liberty with yosys")
+    models = write_cell_models(masters, work)
+    models, delayed = delay_sequential_models(models, masters, work)
+    kinds = " ".join(sorted({base_name(master) for master in delayed}))
+    log(f"output delay of {FLOP_DELAY} ns on {len(delayed)} flop and latch models ({kinds})")
+
+    log(f"compiling with iverilog: the netlist, {len(masters)} cell models, {len(macros)} memory models")
+    simulation = work / "reset_sim_netlist.vvp"
+    if simulation.exists():
+        simulation.unlink()
+    run(["iverilog", "-g2012", "-o", str(simulation), "-s", "vtx_reset_sim_tb",
+         str(ROOT / "tb/vtx_reset_sim_tb.sv"), str(models), *map(str, macros), str(netlist)], arguments.timeout)
+    log(f"built in {time.time() - started:.0f} s")
+    return simulation, scan_out_drivers(cells, drivers)
+
+
+def simulate(simulation, timeout):
     log("simulating both resets at their minimum lengths, then reads of the ring registers")
-    result = run(["vvp", "-n", str(simulation)], arguments.timeout)
+    result = run(["vvp", "-n", str(simulation)], timeout)
     samples = {"CORE": [], "RING": []}
     done = False
     for line in result.stdout.splitlines():
@@ -192,8 +276,11 @@ def main():
         raise CheckError("the simulation stopped before its end")
     log(f"{len(samples['CORE'])} clk samples and {len(samples['RING'])} ring_clk samples, from reset to well after release")
     log(f"then {len(READS)} register reads through the ring")
+    return samples
 
-    # Check each output in every sample
+
+# Check each output in every sample
+def check_outputs(samples, unjudged):
     unknown_outputs = 0
     failures = 0
     for name, clock, column, kind, idle in OUTPUTS:
@@ -209,13 +296,24 @@ def main():
             elif idle is not None and phase == "idle" and set(value) != {idle}:
                 wrong += 1
                 first = first or where
+        if name in unjudged:
+            log(f"note  {name:15} {'test':7} {len(samples[clock])} samples, {unknown} unknown, not judged")
+            for bit, driver in enumerate(unjudged[name]):
+                count = sum(values[column][-1 - bit] not in "01" for _, _, _, *values in samples[clock])
+                if count:
+                    log(f"note  {name}[{bit}] unknown in {count} samples, driven by {driver}")
+            continue
         verdict = "pass" if unknown == 0 and wrong == 0 else "FAIL"
         detail = f", first at cycle {first}" if first else ""
         log(f"{verdict:4}  {name:15} {kind:7} {len(samples[clock])} samples, {unknown} unknown, {wrong} not idle{detail}")
         unknown_outputs += unknown > 0
         failures += verdict == "FAIL"
+    return unknown_outputs, failures
 
-    # Check the answers of the register reads
+
+# Check the answers of the register reads
+def check_reads(samples):
+    failures = 0
     frames = []
     previous = "0"
     for _, _, phase, valid, data in samples["RING"]:
@@ -234,16 +332,57 @@ def main():
     if len(frames) != len(READS):
         log(f"FAIL  {len(frames)} frames came back for {len(READS)} reads")
         failures += 1
+    return failures
 
+
+def parse_arguments():
+    parser = argparse.ArgumentParser(description="Four-state reset simulation of the RTL or of a final netlist")
+    parser.add_argument("--db", type=Path, help="simulate the netlist of this database (.odb) or this netlist (.v)")
+    parser.add_argument("--work", type=Path, default=Path("build/vtx_engine/reset_sim"))
+    parser.add_argument("--bad", action="store_true",
+                        help="run on a copy with one reset removed, or with the core reset synchronizer's output tied "
+                        "in the netlist, which must fail")
+    parser.add_argument("--timeout", type=int, default=300, help="seconds for each tool")
+    return parser.parse_args()
+
+
+def main(arguments):
+    started = time.time()
+    work = arguments.work.resolve()
+    work.mkdir(parents=True, exist_ok=True)
+
+    # RTL
+    if not arguments.db:
+        simulation = build_rtl(arguments, work)
+        samples = simulate(simulation, arguments.timeout)
+        unknown_outputs, failures = check_outputs(samples, {})
+        failures += check_reads(samples)
+        log(f"{time.time() - started:.0f} s")
+        log(f"FIGURE reset_unknown_outputs {unknown_outputs}")
+        return 1 if failures else 0
+
+    # Netlist
+    simulation, scan_drivers = build_netlist(arguments, work, started)
+    samples = simulate(simulation, arguments.timeout)
+    # Report scan_out without judging it
+    # In functional mode each scan_out bit shows the last flop of its chain,
+    # which need not have a reset.
+    unknown_outputs, failures = check_outputs(samples, {"scan_out": scan_drivers})
+    wrong_reads = check_reads(samples)
     log(f"{time.time() - started:.0f} s")
-    log(f"FIGURE reset_unknown_outputs {unknown_outputs}")
-    return 1 if failures else 0
+    verdict = "FAIL" if failures or wrong_reads else "PASS"
+    log(f"{verdict} reset simulation of the netlist of {arguments.db.name}: {unknown_outputs} outputs unknown, "
+        f"{failures} outputs failed, {wrong_reads} reads wrong")
+    log(f"FIGURE {NETLIST_FIGURE} {unknown_outputs}")
+    return 1 if verdict == "FAIL" else 0
 
 
 if __name__ == "__main__":
+    arguments = parse_arguments()
+    figure = NETLIST_FIGURE if arguments.db else "reset_unknown_outputs"
     try:
-        sys.exit(main())
+        sys.exit(main(arguments))
     except CheckError as error:
         log(f"FAIL {error}")
-        log("FIGURE reset_unknown_outputs none")
+        log(f"FIGURE {figure} none")
         sys.exit(1)
