@@ -110,8 +110,8 @@ clock.
      - out
      - 8
      - ``clk``
-     - scan chain outputs, low in functional mode until the chains are
-       stitched
+     - scan chain outputs. In functional mode each follows the last flop
+       of its chain, which may be unknown after reset
 
 Both streams are AXI4-Stream without TREADY. The track stream's words are
 taken in every cycle in which ``trk_tvalid`` is high, with any gaps between

@@ -126,7 +126,9 @@ Hand-off views
 ``flow/views.tcl`` writes the views of the final database into
 ``VIEWS_DIR`` (default ``$BUILD_DIR/views``). It reads one corner,
 ``VIEW_CORNER=ss``, ``tt`` or ``ff``. ``make views`` runs the three
-sessions one after the other, and ``make -j3 views`` side by side. The GDS comes from the flow's last stage.
+sessions one after the other, and ``make -j3 views`` side by side. The GDS
+comes from the flow's last stage. ``scripts/check_views.tcl`` (``make
+check-views``) reads the views back, as the *Integration notes* describe.
 
 .. list-table::
    :header-rows: 1
@@ -134,18 +136,21 @@ sessions one after the other, and ``make -j3 views`` side by side. The GDS comes
 
    * - File
      - Contents
-   * - ``vtx_engine.v``
-     - Netlist without taps, fill and decap, written in the ``ss`` session
-   * - ``vtx_engine.lef``
+   * - ``NAME.v``
+     - Netlist without taps, fill and decap, written in the ``ss`` session.
+       ``NAME`` is ``VIEWS_NAME``: ``vtx_engine`` or ``vtx_engine_b``
+   * - ``NAME.lef``
      - Abstract with pins, the M7 supply straps and obstructions on M1 to
        M7, written in the ``ss`` session
-   * - ``vtx_engine_func.sdc``, ``vtx_engine_shift.sdc``
-     - The constraints of both modes as they stand in ``constraints/``
-   * - ``vtx_engine_CORNER.spef``
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - Each mode's constraints as they stand in ``constraints/``, followed
+       by ``REVISION_SDC`` when it is set
+   * - ``NAME_CORNER.spef``
      - Parasitics extracted with the platform's rules file. ASAP7 has one
        set of rules, so the three files agree.
-   * - ``vtx_engine_CORNER.lib``
-     - Timing model of the functional mode with propagated clocks
+   * - ``NAME_CORNER.lib``
+     - Timing model of the functional mode as sign-off times it
+       (``SIGNOFF_MODE=func``), with propagated clocks
 
 The timing model of each corner is written in a session that holds only
 that corner, because with several corners loaded the fast model takes the

@@ -35,9 +35,10 @@ tool, file or model, a compile error, a crash or a time-out.
    * - ``scripts/reset_sim.py``
      - No output is unknown from the fourth cycle of both resets to the end
        of the run, every output holds its idle value, and the ring
-       registers read back their defaults after reset
-     - ``reset_unknown_outputs``
-     - about 2 seconds
+       registers read back their defaults after reset, on the RTL and, with
+       ``--db``, on a final netlist (``scan_out`` reported there, not judged)
+     - ``reset_unknown_outputs``, ``reset_netlist_unknown_outputs``
+     - about 2 seconds, 30 seconds on a netlist
 
 Running the scripts
 -------------------

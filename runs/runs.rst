@@ -115,6 +115,24 @@ DRC as sign-off's router check found it.
      - 0
      - 0
      - 15,204 of standard cells, 111,756 cells
+   * - cts_2
+     - cefaba3
+     - Clock tree, balance and repair
+     - -29.3
+     - -680
+     - 7.9
+     -
+     -
+     - 15,185 of standard cells, 111,600 cells
+   * - grt_2
+     - cefaba3
+     - Global route and hold repair
+     - -64.1
+     - -6,670
+     - 8.3
+     - 0
+     -
+     - 15,215 of standard cells, 111,886 cells
 
 Records
 -------
@@ -131,3 +149,6 @@ Records
   fill.
 - ``signoff_1.rst``: the first whole sign-off run of revision A, with the
   own checks.
+- ``cts_2.rst``: the tree balanced from the floorplan, the memories' own
+  clock drivers, hold repair that keeps setup, global route, and the trial
+  of repair on the extracted routes.
