@@ -146,10 +146,11 @@ for {set round 1} {$round <= 4} {incr round} {
 puts "$resized_clock clock cell resizes"
 
 # Repair data slew and hold
-# The clock cells and the cells revision B holds are left untouched.
-foreach inst [concat $fixed $clock_cells] {
-  $inst setDoNotTouch 1
-}
+# Flops may not change master, so no flop is offered to repair. Repair
+# leaves clock nets alone, so the clock cells keep the sizes chosen above.
+# Marking the flops dont_touch instead stopped repair with RSZ-3006, since it
+# then may not buffer the nets into them either.
+set_dont_use [get_lib_cells {SDF* DFF*}]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 3 -setup_margin 5
 
