@@ -22,9 +22,9 @@ proc eco_record {} {
   }
 }
 
-# Tell whether a cell is new, moved or of another width
-# A swap to a cell of the same width, such as another threshold voltage,
-# keeps the pins where the routes reach them.
+# Tell whether a cell is new, moved or another cell than a threshold flavour
+# Only a swap of threshold voltage keeps the pins where the routes reach
+# them: sizes of the same width have their pins elsewhere.
 proc eco_cell_changed {inst} {
   global eco_cell
   set name [$inst getName]
@@ -35,10 +35,8 @@ proc eco_cell_changed {inst} {
   if {[list $x $y] ne [$inst getLocation]} {
     return 1
   }
-  if {$master eq [[$inst getMaster] getName]} {
-    return 0
-  }
-  return [expr {[[[ord::get_db] findMaster $master] getWidth] != [[$inst getMaster] getWidth]}]
+  set current [[$inst getMaster] getName]
+  return [expr {[regsub {_ASAP7_75t_[A-Z]+$} $master {}] ne [regsub {_ASAP7_75t_[A-Z]+$} $current {}]}]
 }
 
 # Legalize the new and resized cells

@@ -16,9 +16,9 @@ foreach corner $flow_corners {
 report_stage 5_3_extracted
 eco_record
 
-# Repair setup by threshold voltage and same-width sizes
-# A cell swapped for one of the same width keeps its place and its pins, so
-# the routes stand. Another detailed route of the whole block took over 30
+# Repair setup by threshold voltage
+# A cell swapped for another threshold flavour keeps its place and its pins,
+# so the routes stand. Another detailed route of the whole block took over 30
 # minutes in a trial and stopped with DRT-1231 on a pin it had not touched.
 # The global router follows the swaps inside its incremental window, without
 # which it stops on the first swap (signal 11 in addDirtyNet).
@@ -26,19 +26,21 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 5 -repair_tns 100 \
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
 
-# Undo the swaps that change a cell's width
+# Undo every swap but one of threshold voltage
+# Only the threshold flavours of one cell share their pin shapes. Sizes of
+# one width do not: keeping them left 573 nets open in the second pass.
 set block [ord::get_db_block]
 set undone 0
 foreach inst [$block getInsts] {
   lassign $eco_cell([$inst getName]) master
-  if {$master eq [[$inst getMaster] getName]} continue
-  set start_master [[ord::get_db] findMaster $master]
-  if {[$start_master getWidth] != [[$inst getMaster] getWidth]} {
-    $inst swapMaster $start_master
+  set current [[$inst getMaster] getName]
+  if {$master eq $current} continue
+  if {[regsub {_ASAP7_75t_[A-Z]+$} $master {}] ne [regsub {_ASAP7_75t_[A-Z]+$} $current {}]} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
     incr undone
   }
 }
-puts "$undone swaps that change a cell's width undone"
+puts "$undone swaps other than of threshold voltage undone"
 
 # Undo the swaps on failing hold paths
 # Setup repair does not guard hold, and a faster cell on a short path can

@@ -18,12 +18,6 @@ reason = "the chains are stitched after placement, so the RTL ties scan_out low 
 
 # Crossings between clk and ring_clk
 [[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_n", "ring_rst_n"]
-reason = "in shift mode test_mode takes each reset straight from its port, and the tester holds it static"
-
-[[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_n", "ring_rst_n"]
