@@ -149,6 +149,7 @@ Records
   fill.
 - ``signoff_1.rst``: the first whole sign-off run of revision A, with the
   own checks.
+- ``b_start_1.rst``: revision B's starting point on the second pass.
 - ``cts_2.rst``: the tree balanced from the floorplan, the memories' own
   clock drivers, hold repair that keeps setup, global route, and the trial
   of repair on the extracted routes.
