@@ -23,8 +23,8 @@ proc eco_record {} {
 }
 
 # Tell whether a cell is new, moved or another cell than a threshold flavour
-# Only a swap of threshold voltage keeps the pins where the routes reach
-# them: sizes of the same width have their pins elsewhere.
+# Only a swap of threshold voltage is sure to keep the pins where the routes
+# reach them: another size may have its pins elsewhere.
 proc eco_cell_changed {inst} {
   global eco_cell
   set name [$inst getName]
@@ -131,4 +131,80 @@ proc eco_unroute {} {
   }
   puts "$count nets to route again"
   return $count
+}
+
+# Give the driver of each slow net its SLVT flavour
+# A net counts as slow when a load pin's transition, at the worst corner read,
+# is over the limit in ps. The swap keeps the driver's pins, so the routes
+# stand. Returns the number of slow nets whose driver was already SLVT.
+proc eco_slew_swaps {limit} {
+  set block [ord::get_db_block]
+  set swapped 0
+  set left 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "NULL"} {
+        error "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst <= $limit} continue
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> base]} {
+      incr left
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster ${base}SL]
+    incr swapped
+  }
+  puts "slew: $swapped drivers of nets over $limit ps swapped to SLVT, $left already SLVT or not swappable"
+  return $left
+}
+
+# Swap the cells of failing setup paths to SLVT
+# Each round takes the worst path of every endpoint under the margin in ps and
+# gives each LVT or RVT cell on it, the launching register included, its SLVT
+# flavour. It stops when a round finds nothing to swap or after the rounds.
+proc eco_setup_swaps {margin rounds} {
+  set block [ord::get_db_block]
+  set total 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set swapped 0
+    set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin]
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set name [get_full_name [get_property $point pin]]
+        set slash [string last / $name]
+        if {$slash < 0} continue
+        set cell_name [regsub -all {([][])} [string range $name 0 [expr {$slash - 1}]] {\\\1}]
+        set inst [$block findInst $cell_name]
+        if {$inst eq "NULL"} {
+          error "no cell $cell_name on a setup path"
+        }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> base]} continue
+        $inst swapMaster [[ord::get_db] findMaster ${base}SL]
+        incr swapped
+      }
+    }
+    set worst 0.0
+    foreach path $paths {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    puts [format "setup round %d: %d endpoints under %s ps, worst %.1f ps, %d cells swapped to SLVT" \
+      $round [llength $paths] $margin $worst $swapped]
+    incr total $swapped
+    if {!$swapped} break
+  }
+  return $total
 }

@@ -16,36 +16,38 @@ foreach corner $flow_corners {
 report_stage 5_3_extracted
 eco_record
 
+# Count the routed signal nets, which the stage must leave as they are
+proc routed_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+set routed_before [routed_nets]
+
 # Repair setup by threshold voltage
 # A cell swapped for another threshold flavour keeps its place and its pins,
 # so the routes stand. Another detailed route of the whole block took over 30
 # minutes in a trial and stopped with DRT-1231 on a pin it had not touched.
-# The global router follows the swaps inside its incremental window, without
-# which it stops on the first swap (signal 11 in addDirtyNet).
-global_route -start_incremental
-repair_timing -setup -setup_margin 5 -repair_tns 100 \
-  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+# The resizer's repair_timing can't serve here: it needs the global router's
+# incremental window, and inside it the router destroyed the wires of every
+# net on a resized cell (569 nets in the second pass). The swaps are made
+# here by odb, and the timer follows them on the extracted parasitics.
+eco_setup_swaps 5 6
 
-# Undo every swap but one of threshold voltage
-# Only the threshold flavours of one cell share their pin shapes. Sizes of
-# one width do not: keeping them left 573 nets open in the second pass.
-set block [ord::get_db_block]
-set undone 0
-foreach inst [$block getInsts] {
-  lassign $eco_cell([$inst getName]) master
-  set current [[$inst getMaster] getName]
-  if {$master eq $current} continue
-  if {[regsub {_ASAP7_75t_[A-Z]+$} $master {}] ne [regsub {_ASAP7_75t_[A-Z]+$} $current {}]} {
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    incr undone
-  }
-}
-puts "$undone swaps other than of threshold voltage undone"
+# Speed up slow nets by threshold voltage
+# The limit keeps 10 ps under the specification's 160 ps, for the difference
+# between this extraction and sign-off's.
+eco_slew_swaps 150
 
 # Undo the swaps on failing hold paths
 # Setup repair does not guard hold, and a faster cell on a short path can
 # break it. Each round undoes every swap on the worst hold path of each
 # failing endpoint, until none fails.
+set block [ord::get_db_block]
 proc start_master_of {inst} {
   global eco_cell
   return [lindex $eco_cell([$inst getName]) 0]
@@ -74,6 +76,10 @@ eco_report "route ECO"
 if {[eco_unroute] != 0} {
   error "the repair changed nets, which would need new routes"
 }
-global_route -end_incremental
+set routed_after [routed_nets]
+if {$routed_after != $routed_before} {
+  error "$routed_before routed nets before the repair and $routed_after after it"
+}
+puts "$routed_after routed nets, as before the repair"
 report_stage 5_3_eco
 write_db $build/5_3_eco.odb

@@ -180,10 +180,11 @@ module vtx_ingest
     .gclk(convert_clk)
   );
 
-  // Carry the track index, the buffer and the first-track mark
+  // Carry the track index, the buffer and the first-track mark. Each sum takes the mark's
+  // fifth stage in a copy of its own.
   logic [6:0] index [1:4];
   logic buffer [1:4];
-  logic first [1:5];
+  logic first [1:4];
 
   always_ff @(posedge convert_clk) begin
     index[1] <= accept ? '0 : count[6:0];
@@ -192,9 +193,8 @@ module vtx_ingest
     for (int k = 2; k <= 4; k++) begin
       index[k] <= index[k - 1];
       buffer[k] <= buffer[k - 1];
-    end
-    for (int k = 2; k <= 5; k++)
       first[k] <= first[k - 1];
+    end
   end
 
   // Convert each track word
@@ -253,7 +253,24 @@ module vtx_ingest
     logic signed [BITS-1:0] next;
     logic signed [BITS-1:0] bank [2];
 
-    assign base = first[5] ? '0 : bank[weight_wr_en[1]];
+    // Each sum has its own copies of the first-track mark and of the bank select. One register
+    // each drove the selects of all nine sums, about 270 loads, and their buffer trees made them
+    // the worst paths into the sums at SS.
+    logic first_copy;
+    logic bank_copy;
+
+    (* keep *)
+    always_ff @(posedge convert_clk)
+      first_copy <= first[4];
+
+    (* keep *)
+    always_ff @(posedge clk)
+      if (rst)
+        bank_copy <= 1'b0;
+      else
+        bank_copy <= in_flight[4] && buffer[4];
+
+    assign base = first_copy ? '0 : bank[bank_copy];
     assign next = base + BITS'(signed'(terms[j]));
 
     // Load each bank only through its clock gate, which opens for its buffer's weight writes

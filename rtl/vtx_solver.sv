@@ -362,7 +362,19 @@ module vtx_solver
     logic vertex_stage;
     logic negate;
 
-    assign vertex_stage = VERTEX && select[k][VERTEX_PRODUCT];
+    // The unsigned row and the rounding take a copy of the vertex select of their own, so that
+    // the operand selects' register does not also drive them: the shared register was among the
+    // worst paths into the products at SS.
+    if (VERTEX) begin : vertex_copy
+      (* keep *)
+      always_ff @(posedge clk)
+        if (rst)
+          vertex_stage <= 1'b0;
+        else
+          vertex_stage <= stage[operand_stage(VERTEX_PRODUCT)-1];
+    end else begin : no_vertex
+      assign vertex_stage = 1'b0;
+    end
     assign negate = (PAIR_SECOND && (select[k][COFACTOR_FIRST] || select[k][COFACTOR_SECOND]))
                     || (k == 1 && select[k][NEWTON_FIRST]);
 
@@ -385,17 +397,31 @@ module vtx_solver
 
   // Add the products in three groups
   // The first two groups take their third product only for the determinant and the numerators,
-  // because that product belongs to the last group otherwise. Each group has its own enable copy.
-  logic [1:0] include_third;
+  // because that product belongs to the last group otherwise. The enable has one copy for each
+  // quarter of a group's product, so that a copy drives 26 masks or fewer, not 100: with one
+  // copy a group, the enable's buffer tree made it the worst path into the cofactors at SS.
+  localparam int INCLUDE_COPIES = 4;
+  localparam int INCLUDE_SLICE = (PRODUCT_W + INCLUDE_COPIES - 1) / INCLUDE_COPIES;
+  logic [1:0][INCLUDE_COPIES-1:0] include_third;
 
-  for (genvar g = 0; g < 2; g++) begin : include_copy
-    (* keep *)
-    always_ff @(posedge clk)
-      if (rst)
-        include_third[g] <= 1'b0;
-      else
-        include_third[g] <= stage[4] || stage[5];
+  for (genvar g = 0; g < 2; g++) begin : include_group
+    for (genvar c = 0; c < INCLUDE_COPIES; c++) begin : include_copy
+      (* keep *)
+      always_ff @(posedge clk)
+        if (rst)
+          include_third[g][c] <= 1'b0;
+        else
+          include_third[g][c] <= stage[4] || stage[5];
+    end
   end
+
+  // One mask a group, each slice from its own enable copy
+  logic [1:0][PRODUCT_W-1:0] include_mask;
+
+  always_comb
+    for (int g = 0; g < 2; g++)
+      for (int b = 0; b < PRODUCT_W; b++)
+        include_mask[g][b] = include_third[g][b / INCLUDE_SLICE];
 
   logic [2:0][5:0][PRODUCT_W-1:0] group_rows;
   logic [2:0][PRODUCT_W-1:0] group_sum;
@@ -410,8 +436,8 @@ module vtx_solver
       group_rows[g][1] = product_carry[3*g];
       group_rows[g][2] = product_sum[3*g+1];
       group_rows[g][3] = product_carry[3*g+1];
-      group_rows[g][4] = product_sum[3*g+2] & {PRODUCT_W{include_third[g]}};
-      group_rows[g][5] = product_carry[3*g+2] & {PRODUCT_W{include_third[g]}};
+      group_rows[g][4] = product_sum[3*g+2] & include_mask[g];
+      group_rows[g][5] = product_carry[3*g+2] & include_mask[g];
     end
     group_rows[2][0] = product_sum[2];
     group_rows[2][1] = product_carry[2];
