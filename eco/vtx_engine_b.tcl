@@ -145,14 +145,30 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 puts "$resized_clock clock cell resizes"
 
+# Time the repairs on the placement estimate
+# Repair needs an estimate for each net that it changes. Without one it
+# fell back to wire load models in a trial, buffered long nets with hold
+# cells, and left setup at -104 ps and transitions at 279 ps after routing.
+# The global routes kept in revision A's database are those of its global
+# route stage, which no longer match the nets (RSZ-0074), so the estimate is
+# the placement one, as in revision A's own repairs, with the same 20 ps of
+# slew margin for its error.
+estimate_parasitics -placement
+report_stage b_1_estimate
+
 # Repair data slew and hold
 # Flops may not change master, so no flop is offered to repair. Repair
 # leaves clock nets alone, so the clock cells keep the sizes chosen above.
 # Marking the flops dont_touch instead stopped repair with RSZ-3006, since it
 # then may not buffer the nets into them either.
+# The hold cells are weak, so slew repair may not use them as repeaters: the
+# trial above strung them on long nets.
 set_dont_use [get_lib_cells {SDF* DFF*}]
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin 3 -setup_margin 5
+set_dont_use [get_lib_cells {HB*}]
+repair_design -slew_margin 20 -cap_margin 10
+unset_dont_use [get_lib_cells {HB*}]
+repair_timing -hold -hold_margin 5 -setup_margin 5
+report_stage b_1_repaired
 
 # Legalize the changes and take the wires off their nets
 eco_legalize [concat $fixed $clock_cells]

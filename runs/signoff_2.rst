@@ -28,6 +28,11 @@ Opens
    name but for its flavour), and the ECO procedures count any other swap
    as a change that needs new routes. Not run yet.
 
+   Correction: that diagnosis was wrong. The global router's incremental
+   window destroyed the wires of the nets on resized cells; the swaps were
+   threshold swaps already. ``runs/route_2.rst`` has the cause, the fix and
+   its run.
+
 Crossings
    With both resets held by case analysis in shift mode, the crossing
    entry that took them in that mode matches nothing. Fix: the entry is
