@@ -134,6 +134,61 @@ DRC as sign-off's router check found it.
      -
      - 15,215 of standard cells, 111,886 cells
 
+   * - route_2
+     - cefaba3
+     - Detailed route, extracted, before repair
+     - -45.9
+     - -2,967
+     - 1.0
+     - 0
+     - 0
+     - 15,215 of standard cells, 111,886 cells
+   * - route_2
+     - bdc75ee
+     - Route repair by threshold swaps, final database
+     - -40.6
+     - -1,473
+     - 1.0
+     - 0
+     - 0
+     - 15,215 of standard cells, 111,886 cells
+   * - cts_3
+     - bdc75ee
+     - Clock tree, balance and repair (RTL change)
+     - -14.1
+     - -41
+     - 5.6
+     -
+     -
+     - 15,109 of standard cells, 111,117 cells
+   * - grt_3
+     - bdc75ee
+     - Global route and hold repair
+     - -54.4
+     - -5,082
+     - 9.4
+     - 0
+     -
+     - 15,144 of standard cells, 111,477 cells
+   * - route_3
+     - bdc75ee
+     - Detailed route, extracted, before repair
+     - -44.2
+     - -1,365
+     - 3.5
+     - 0
+     - 0
+     - 15,144 of standard cells, 111,477 cells
+   * - route_3
+     - bdc75ee
+     - Route repair by threshold swaps, final database
+     - +5.5
+     - 0
+     - 3.5
+     - 0
+     - 0
+     - 15,144 of standard cells, 111,477 cells
+
 Records
 -------
 
@@ -153,3 +208,7 @@ Records
 - ``cts_2.rst``: the tree balanced from the floorplan, the memories' own
   clock drivers, hold repair that keeps setup, global route, and the trial
   of repair on the extracted routes.
+- ``route_2.rst``: the second pass's detailed route and route repair, the
+  cause of its open nets, and the RTL change that followed.
+- ``route_3.rst``: the third pass, from synthesis of the changed RTL, built
+  by ``make signoff`` in a clean checkout, with its sign-off run.
