@@ -191,9 +191,28 @@ $(BUILD)/5_3_eco.odb: $(STAMPS)/route_eco
 	@mkdir -p $(LOGS)
 	@echo "== revision B ECO"
 	openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/vtx_engine_b.tcl 2>&1 | tee $(LOGS)/eco.log
+
+# Revision B's repair on its extracted routes
+# Revision A's route repair, by threshold swaps only, with B's constraints
+# and transition limit, and with registers and clock gates kept.
+$(eval $(call stamp,b_repair,$(BUILD)/5_3_eco.odb $(SETUP) $(REPORT) flow/route_extract.tcl flow/route_eco.tcl flow/eco.tcl $(FUNC_SDC) $(FLOW_SDC) $(REVISION_SDC),$(TOOL_VERSIONS)))
+$(BUILD)/5_4_repair.odb: export ROUTE_INPUT := 5_3_eco
+$(BUILD)/5_4_repair.odb: export ROUTE_OUTPUT := 5_4_repair
+$(BUILD)/5_4_repair.odb: export ECO_SLEW_LIMIT := 100
+$(BUILD)/5_4_repair.odb: export ECO_KEEP_REGISTERS := 1
+$(BUILD)/5_4_repair.odb: $(STAMPS)/b_repair
+	$(call run_stage,route_extract)
+	$(call run_stage,route_eco)
 endif
 
-$(eval $(call stamp,fill,$(BUILD)/5_3_eco.odb $(SETUP) flow/fill.tcl,$(TOOL_VERSIONS)))
+# Row fill, on the last repaired database
+ifeq ($(REVISION),b)
+FILL_INPUT := 5_4_repair
+else
+FILL_INPUT := 5_3_eco
+endif
+$(eval $(call stamp,fill,$(BUILD)/$(FILL_INPUT).odb $(SETUP) flow/fill.tcl,$(TOOL_VERSIONS)))
+$(BUILD)/5_route.odb: export FILL_INPUT := $(FILL_INPUT)
 $(BUILD)/5_route.odb: $(STAMPS)/fill
 	$(call run_stage,fill)
 

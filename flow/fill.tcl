@@ -2,7 +2,11 @@
 
 set flow_corners {slow fast}
 source flow/setup.tcl
-open_stage $build/5_3_eco.odb
+set input 5_3_eco
+if {[info exists ::env(FILL_INPUT)]} {
+  set input $::env(FILL_INPUT)
+}
+open_stage $build/$input.odb
 
 # Fill the rows
 # Each threshold voltage has its own rows of implant, so each gets its own fillers.

@@ -4,16 +4,28 @@ set flow_corners {slow fast}
 source flow/setup.tcl
 source flow/report.tcl
 source flow/eco.tcl
-open_stage $build/5_2_route.odb
+
+# Revision B runs this stage on the database of its own ECO, named with the
+# result in ROUTE_INPUT and ROUTE_OUTPUT, and with its constraints.
+set input 5_2_route
+set output 5_3_eco
+if {[info exists ::env(ROUTE_INPUT)]} {
+  set input $::env(ROUTE_INPUT)
+  set output $::env(ROUTE_OUTPUT)
+}
+open_stage $build/$input.odb
 
 # Time both corners on the extracted wires
 set ::clock_tree_built 1
 read_constraints constraints/vtx_engine_func.sdc
 read_constraints constraints/vtx_engine_flow.sdc
-foreach corner $flow_corners {
-  read_spef -corner $corner $build/5_2_route.spef
+if {[info exists ::env(REVISION_SDC)]} {
+  read_constraints $::env(REVISION_SDC)
 }
-report_stage 5_3_extracted
+foreach corner $flow_corners {
+  read_spef -corner $corner $build/$input.spef
+}
+report_stage [string range $output 0 2]_extracted
 eco_record
 
 # Count the routed signal nets, which the stage must leave as they are
@@ -40,14 +52,33 @@ eco_setup_swaps 5 6
 
 # Speed up slow nets by threshold voltage
 # The limit keeps 10 ps under the specification's 160 ps, for the difference
-# between this extraction and sign-off's.
-eco_slew_swaps 150
+# between this extraction and sign-off's; revision B gives its own limit.
+set slew_limit 150
+if {[info exists ::env(ECO_SLEW_LIMIT)]} {
+  set slew_limit $::env(ECO_SLEW_LIMIT)
+}
+eco_slew_swaps $slew_limit
+
+# Revision B keeps every register and clock gate as revision A left it
+set block [ord::get_db_block]
+if {[info exists ::env(ECO_KEEP_REGISTERS)]} {
+  set kept 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(SDF|DFF|DLL|ICG)} $master]} continue
+    set start [lindex $eco_cell([$inst getName]) 0]
+    if {$start ne $master} {
+      $inst swapMaster [[ord::get_db] findMaster $start]
+      incr kept
+    }
+  }
+  puts "$kept swaps of registers and clock gates undone, which revision B keeps"
+}
 
 # Undo the swaps on failing hold paths
 # Setup repair does not guard hold, and a faster cell on a short path can
 # break it. Each round undoes every swap on the worst hold path of each
 # failing endpoint, until none fails.
-set block [ord::get_db_block]
 proc start_master_of {inst} {
   global eco_cell
   return [lindex $eco_cell([$inst getName]) 0]
@@ -81,5 +112,5 @@ if {$routed_after != $routed_before} {
   error "$routed_before routed nets before the repair and $routed_after after it"
 }
 puts "$routed_after routed nets, as before the repair"
-report_stage 5_3_eco
-write_db $build/5_3_eco.odb
+report_stage $output
+write_db $build/$output.odb
