@@ -2,17 +2,17 @@ name,figure,value
 vtx_engine,bench_event_cycles,656
 vtx_engine,bench_latency_cycles,1728
 vtx_engine,bench_strip_loop_cycles,32
-vtx_engine,cell_area_um2,15215.4
+vtx_engine,cell_area_um2,15144.4
 vtx_engine,core_area_um2,33032.4
 vtx_engine,die_area_um2,34721.4
 vtx_engine,die_aspect,2
 vtx_engine,excepted_endpoints,221
 vtx_engine,exceptions,14
-vtx_engine,hold_slack_ns,0.000996
+vtx_engine,hold_slack_ns,0.003517
 vtx_engine,max_delays_ns,1
 vtx_engine,period_ns,1.0395
-vtx_engine,power_mw,47.0233
-vtx_engine,setup_slack_ns,-0.029817
-vtx_engine,synth_cells,103213
-vtx_engine,timed_endpoints,41958
-vtx_engine,wire_length_um,536010
+vtx_engine,power_mw,47.2181
+vtx_engine,setup_slack_ns,0.005492
+vtx_engine,synth_cells,102974
+vtx_engine,timed_endpoints,42062
+vtx_engine,wire_length_um,543015
