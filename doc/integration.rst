@@ -17,6 +17,12 @@ transition limit at every corner, against 5 ps and 160 ps in revision A.
 Both revisions name their module, macro and Liberty cell ``vtx_engine``,
 so one chip netlist holds one revision.
 
+Status of the views: revision A's views come from a database that
+``signoff`` passed (*Runs*, ``route_3``). Revision B's views are built, but
+B has not passed sign-off (*Runs*, ``b_1``): its routing leaves 582
+violations and its own timing report misses setup at SS and hold at FF.
+Do not integrate revision B's views yet.
+
 .. list-table::
    :header-rows: 1
    :widths: 15 25 30 30

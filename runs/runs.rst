@@ -188,6 +188,15 @@ DRC as sign-off's router check found it.
      - 0
      - 0
      - 15,144 of standard cells, 111,477 cells
+   * - b_1
+     - 936c844
+     - Revision B: ECO, incremental route, repair, final database
+     - -13.5
+     - -148
+     - -1.4
+     - 0
+     - 582
+     - 15,346 of standard cells, 113,729 cells
 
 Records
 -------
@@ -210,5 +219,7 @@ Records
   of repair on the extracted routes.
 - ``route_2.rst``: the second pass's detailed route and route repair, the
   cause of its open nets, and the RTL change that followed.
+- ``b_1.rst``: revision B's ECO, its trial on the second pass's A, and its
+  first run on the signed-off A.
 - ``route_3.rst``: the third pass, from synthesis of the changed RTL, built
   by ``make signoff`` in a clean checkout, with its sign-off run.
