@@ -368,10 +368,11 @@ slvt-share-bad hold-area-bad utilization-bad: %-bad: $(BUILD)/6_final.odb
 	grep -q "$(FAULT_LINE)" $(LOGS)/$*_bad.log
 	@echo "$* failed on the planted fault, as it must"
 
-clock-tree-bad: $(BUILD)/3_place.odb
+# Revision B has no placed database of its own, so both use revision A's.
+clock-tree-bad: $(A_BUILD)/3_place.odb
 	@mkdir -p $(LOGS)
 	@echo "== clock-tree on the placed database"
-	if CHECK_DB=$(BUILD)/3_place.odb CLOCK_CORNER=ss $(OPENROAD) scripts/clock_tree.tcl \
+	if CHECK_DB=$(A_BUILD)/3_place.odb CLOCK_CORNER=ss $(OPENROAD) scripts/clock_tree.tcl \
 	    2>&1 | tee $(LOGS)/clock_tree_bad.log; then \
 	  echo "clock-tree passed a database without a clock tree"; exit 1; \
 	fi
