@@ -155,4 +155,7 @@ simulation of the netlist (0 outputs unknown), SLVT share 16.82%, hold-cell
 area 1.76%, utilization 59.38%, core register skew 77.8 ps at SS, the
 views' read-back (pass), and the comparison with A's database: 2,252 cells
 added, 0 removed, 164 moved, 498 resized (2.17%), no register, memory,
-clock cell or pin changed beyond that.
+clock cell or pin changed beyond that. Each check then failed on its bad
+input, as it must; the bad-input run of the clock-tree check needed commit
+338b060, since under ``REVISION=b`` it asked for a placed database of B's
+own.
