@@ -185,24 +185,37 @@ $(BUILD)/0_start.odb: $(STAMPS)/start
 	cp $(A_BUILD)/6_final.spef $(BUILD)/0_start.spef
 	cp $(A_BUILD)/6_final.odb $@
 
-# Revision B's timing ECO
+# Revision B's timing ECO, to its incremental global route
 $(eval $(call stamp,route_eco,$(BUILD)/0_start.odb $(SETUP) $(REPORT) eco/vtx_engine_b.tcl flow/eco.tcl $(FUNC_SDC) $(FLOW_SDC) $(REVISION_SDC),$(TOOL_VERSIONS)))
-$(BUILD)/5_3_eco.odb: $(STAMPS)/route_eco
+$(BUILD)/5_2_eco.odb: $(STAMPS)/route_eco
 	@mkdir -p $(LOGS)
-	@echo "== revision B ECO"
+	@echo "== revision B ECO at $$(date +%T)"
 	openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/vtx_engine_b.tcl 2>&1 | tee $(LOGS)/eco.log
+
+# Revision B's incremental detailed route
+$(eval $(call stamp,b_route,$(BUILD)/5_2_eco.odb $(SETUP) eco/vtx_engine_b_route.tcl,$(TOOL_VERSIONS)))
+$(BUILD)/5_3_eco.odb: $(STAMPS)/b_route
+	@mkdir -p $(LOGS)
+	@echo "== revision B detailed route at $$(date +%T)"
+	openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/vtx_engine_b_route.tcl 2>&1 | tee $(LOGS)/eco_route.log
 
 # Revision B's repair on its extracted routes
 # Revision A's route repair, by threshold swaps only, with B's constraints
-# and transition limit, and with registers and clock gates kept.
-$(eval $(call stamp,b_repair,$(BUILD)/5_3_eco.odb $(SETUP) $(REPORT) flow/route_extract.tcl flow/route_eco.tcl flow/eco.tcl $(FUNC_SDC) $(FLOW_SDC) $(REVISION_SDC),$(TOOL_VERSIONS)))
+# and transition limit, and with registers and clock gates kept; then hold
+# repair by threshold swaps on the same wires.
+$(eval $(call stamp,b_repair,$(BUILD)/5_3_eco.odb $(SETUP) $(REPORT) flow/route_extract.tcl flow/route_eco.tcl flow/eco.tcl eco/hold_swaps.tcl $(FUNC_SDC) $(FLOW_SDC) $(REVISION_SDC),$(TOOL_VERSIONS)))
 $(BUILD)/5_4_repair.odb: export ROUTE_INPUT := 5_3_eco
-$(BUILD)/5_4_repair.odb: export ROUTE_OUTPUT := 5_4_repair
+$(BUILD)/5_4_repair.odb: export ROUTE_OUTPUT := 5_4_swap
 $(BUILD)/5_4_repair.odb: export ECO_SLEW_LIMIT := 100
 $(BUILD)/5_4_repair.odb: export ECO_KEEP_REGISTERS := 1
+$(BUILD)/5_4_repair.odb: export HOLD_INPUT := 5_4_swap
+$(BUILD)/5_4_repair.odb: export HOLD_SPEF := 5_3_eco
+$(BUILD)/5_4_repair.odb: export HOLD_OUTPUT := 5_4_repair
 $(BUILD)/5_4_repair.odb: $(STAMPS)/b_repair
 	$(call run_stage,route_extract)
 	$(call run_stage,route_eco)
+	@echo "== hold swaps at $$(date +%T)"
+	$(OPENROAD) eco/hold_swaps.tcl 2>&1 | tee $(LOGS)/hold_swaps.log
 endif
 
 # Row fill, on the last repaired database

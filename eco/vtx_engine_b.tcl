@@ -145,6 +145,111 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 puts "$resized_clock clock cell resizes"
 
+# Find what misses on revision A's extracted wires
+# The placement estimate reads many nets slower than their routes are: on
+# the signed-off A it found 1,254 slew misses and the repair added 2,143
+# buffers, whose delay then cost setup and whose wires the router could not
+# fit around the old ones. The misses are taken from the extracted wires
+# instead, before the estimate replaces them, with 10 ps of margin under
+# the 110 ps limit for the difference from sign-off's extraction.
+set select_slew 100.0
+set slew_targets [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  if {[$net getFirstOutput] eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL"} {
+      error "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    if {[get_property $pin slew_max] > $select_slew} {
+      dict set slew_targets [$net getName] $net
+      break
+    }
+  }
+}
+puts "[dict size $slew_targets] nets with a load over $select_slew ps on the extracted wires"
+
+# Split the slow nets that registers drive by the loads' setup slack
+# Revision B may not resize a register, so a slow net behind one needs a
+# buffer, and a buffer on a setup path costs its delay. The loads with less
+# than the margin below of setup slack stay on the register, and one buffer
+# placed among the others drives them. Repair may then buffer either part.
+set split_margin 50.0
+set split_count 0
+proc register_cell {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+dict for {name net} $slew_targets {
+  set driver [$net getFirstOutput]
+  if {![register_cell [$driver getInst]]} continue
+  set critical {}
+  set others {}
+  set x 0.0
+  set y 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set slack [get_property [sta::find_pin $pin_name] slack_max]
+    if {$slack < $split_margin} {
+      lappend critical $pin_name
+    } else {
+      lappend others [sta::find_pin $pin_name]
+      lassign [[$iterm getInst] getLocation] inst_x inst_y
+      set x [expr {$x + $inst_x}]
+      set y [expr {$y + $inst_y}]
+    }
+  }
+  if {![llength $critical] || [llength $others] < 2} continue
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {$x / [llength $others] / $dbu}] [expr {$y / [llength $others] / $dbu}]]
+  incr split_count
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $others -location $location \
+    -buffer_name eco_split -net_name eco_split_net]
+  puts "split $name: [llength $critical] loads under $split_margin ps stay, [llength $others] behind [get_full_name $buffer]"
+}
+puts "$split_count register nets split"
+
+# Delay the hold misses of the extracted wires
+# Hold repair on the placement estimate left 5 endpoints 1.4 ps short at FF
+# in the first run, since the estimate read them as met. Each endpoint under
+# the margin below on the extracted wires gets a delay cell ahead of its pin,
+# where its setup slack allows it, under hold repair's names.
+set hold_select 4.0
+set hold_guard 40.0
+set hold_count 0
+set hold_endpoints [dict create]
+foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_select] {
+  set pin [get_property $path endpoint]
+  if {[string first / [get_full_name $pin]] < 0} {
+    puts "hold endpoint [get_full_name $pin] kept: a port, whose budget the constraints give"
+    continue
+  }
+  dict set hold_endpoints [get_full_name $pin] [list $pin [get_property $path slack]]
+}
+dict for {name entry} $hold_endpoints {
+  lassign $entry pin hold_slack
+  set setup_slack [get_property $pin slack_max]
+  if {$setup_slack < $hold_guard} {
+    puts "hold endpoint $name kept: setup slack [format %.1f $setup_slack] ps"
+    continue
+  }
+  set cell_name [regsub -all {([][])} [string range $name 0 [expr {[string last / $name] - 1}]] {\\\1}]
+  set inst [$block findInst $cell_name]
+  if {$inst eq "NULL"} {
+    error "no cell $cell_name in the database"
+  }
+  lassign [$inst getLocation] inst_x inst_y
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list $pin] \
+    -location [list [expr {double($inst_x) / $dbu}] [expr {double($inst_y) / $dbu}]] \
+    -buffer_name hold -net_name hold_net]
+  puts "hold endpoint $name: [format %.1f $hold_slack] ps, delay cell [get_full_name $buffer]"
+  incr hold_count
+}
+puts "[dict size $hold_endpoints] hold endpoints under $hold_select ps, $hold_count delay cells inserted"
+
 # Time the repairs on the placement estimate
 # Repair needs an estimate for each net that it changes. Without one it
 # fell back to wire load models in a trial, buffered long nets with hold
@@ -156,16 +261,42 @@ puts "$resized_clock clock cell resizes"
 estimate_parasitics -placement
 report_stage b_1_estimate
 
-# Repair data slew and hold
+# Repair data slew on the nets that miss
+# Every net of revision A that did not miss on its extracted wires is held,
+# so repair works on the misses found above and on the split nets only.
 # Flops may not change master, so no flop is offered to repair. Repair
 # leaves clock nets alone, so the clock cells keep the sizes chosen above.
 # Marking the flops dont_touch instead stopped repair with RSZ-3006, since it
 # then may not buffer the nets into them either.
 # The hold cells are weak, so slew repair may not use them as repeaters: the
 # trial above strung them on long nets.
-set_dont_use [get_lib_cells {SDF* DFF*}]
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $slew_targets [$net getName]]} continue
+  if {![info exists eco_net([$net getName])]} continue
+  set sta_net [sta::find_net [$net getName]]
+  if {$sta_net eq "NULL"} {
+    error "no timing net for [$net getName]"
+  }
+  lappend held $sta_net
+}
+set_dont_touch $held
+puts "[llength $held] nets held during slew repair"
+set_dont_use [get_lib_cells {SDF* DFF* DLL* ICG*}]
 set_dont_use [get_lib_cells {HB*}]
 repair_design -slew_margin 20 -cap_margin 10
+unset_dont_touch $held
+
+# Win back the setup that the slew buffers cost
+# On the signed-off A the buffers took setup at SS from +2.8 ps to -19.9 ps
+# on the estimate, on 18 endpoints behind the include_mask copies and the
+# solver's wide XNOR nets. In a trial, setup repair removed 3 buffers,
+# inserted 3 and swapped one pair of pins, for +5.3 ps, with the same 73
+# estimate-only slew misses as before (nets that the extracted wires show
+# under 100 ps). Registers, latches and clock gates stay barred. Inside the
+# global router's incremental window a removed buffer stopped the run with
+# GRT-0703, so buffers are not removed here.
+repair_timing -setup -setup_margin 5 -skip_buffer_removal
 unset_dont_use [get_lib_cells {HB*}]
 repair_timing -hold -hold_margin 5 -setup_margin 5
 report_stage b_1_repaired
@@ -174,43 +305,60 @@ report_stage b_1_repaired
 eco_legalize [concat $fixed $clock_cells]
 eco_report "revision B ECO"
 eco_unroute
+
+# Take the wires off the neighbours' nets too
+# In the first run the router left 582 violations around the new cells,
+# from its 12th iteration on, and 269 of them lay between the neighbours'
+# kept wires alone. The signal nets of every cell that stands within a row
+# and half a micron of a new, moved or resized cell route again with them.
+# Clock nets keep their wires, so that the tree's timing stays as it was.
+proc eco_unroute_neighbours {halo_um} {
+  set block [ord::get_db_block]
+  set halo [expr {int($halo_um * [$block getDbUnitsPerMicron])}]
+  set rows [dict create]
+  set changed {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] $inst
+    if {[eco_cell_changed $inst]} {
+      lappend changed $inst
+    }
+  }
+  set height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set nets [dict create]
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set x_min [expr {[$box xMin] - $halo}]
+    set x_max [expr {[$box xMax] + $halo}]
+    foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [expr {[$box yMin] + $height}]] {
+      if {![dict exists $rows $y]} continue
+      foreach other [dict get $rows $y] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] <= $x_min || [$other_box xMin] >= $x_max} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  set count 0
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "[llength $changed] cells changed, $count neighbouring nets to route again"
+}
+eco_unroute_neighbours 0.5
 global_route -end_incremental -congestion_report_file $reports/b_1_congestion.rpt
 
 # Connect the new cells to the grid
 global_connect
 check_supplies
 
-# Route the changes
-# The router can stop with DRT-1231 on a pin whose access a change took away.
-# The nets of that pin's cell then lose their wires too and the route runs
-# again, at most three times.
-set block [ord::get_db_block]
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route \
-      -output_drc $reports/b_1_route_drc.rpt \
-      -save_guide_updates \
-      -verbose 1
-  } message]
-  set log [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $log]
-  if {$attempt == 3 || ![llength $pins]} {
-    error "detailed route: $message"
-  }
-  foreach {match pin} $pins {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      error "detailed route: no cell for $pin"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "detailed route attempt $attempt stopped at $pin, whose nets route again"
-  }
-}
-write_db $build/5_3_eco.odb
+# The detailed route is a stage of its own (eco/vtx_engine_b_route.tcl)
+write_db $build/5_2_eco.odb

@@ -1,0 +1,92 @@
+# Revision B: detailed route of the ECO
+
+# Opens the database that eco/vtx_engine_b.tcl left after its incremental
+# global route, and routes the nets whose wires it took off.
+source flow/setup.tcl
+open_stage $build/5_2_eco.odb
+set_thread_count 8
+set reports $build/reports
+file mkdir $reports
+if {![grt::have_routes]} {
+  error "the database holds no global routes"
+}
+
+# Route the changes
+# The router can stop with DRT-1231 on a pin whose access a change took away.
+# The nets of that pin's cell then lose their wires too and the route runs
+# again, up to three times. When a route ends with violations, the nets
+# that its report names lose their wires, the neighbours' included, and the
+# route runs once more: in the first run, 582 violations stood from the 12th
+# iteration on with the neighbours' wires held.
+proc route_violation_nets {file_name} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set report [open $file_name]
+  while {[gets $report line] >= 0} {
+    if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
+    foreach source $sources {
+      if {[regexp {^(inst|obs|iterm|bterm):} $source]} continue
+      regsub {^net:} $source {} source
+      set net [$block findNet $source]
+      if {$net eq "NULL"} {
+        error "route report $file_name names $source, which is no net"
+      }
+      dict set nets $source $net
+    }
+  }
+  close $report
+  return [dict values $nets]
+}
+
+set block [ord::get_db_block]
+set cleanup_done 0
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc $reports/b_1_route_drc.rpt \
+      -save_guide_updates \
+      -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    set counts [regexp -all -inline {Number of violations = (\d+)} $log]
+    if {![llength $counts]} {
+      error "detailed route printed no violation count"
+    }
+    set violations [lindex $counts end]
+    puts "detailed route attempt $attempt: $violations violations"
+    if {$violations == 0 || $cleanup_done || $attempt == 4} break
+    set nets [route_violation_nets $reports/b_1_route_drc.rpt]
+    if {![llength $nets]} {
+      error "$violations route violations, and the report names no net"
+    }
+    foreach net $nets {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    file rename -force $reports/b_1_route_drc.rpt $reports/b_1_route_drc_first.rpt
+    puts "[llength $nets] nets in violation route again"
+    set cleanup_done 1
+    continue
+  }
+  set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $log]
+  if {$attempt == 4 || ![llength $pins]} {
+    error "detailed route: $message"
+  }
+  foreach {match pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "detailed route: no cell for $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "detailed route attempt $attempt stopped at $pin, whose nets route again"
+  }
+}
+write_db $build/5_3_eco.odb
