@@ -21,7 +21,8 @@ Status of the views: revision A's views come from a database that
 ``signoff`` passed (*Runs*, ``route_3``). Revision B's views are built, but
 B has not passed sign-off (*Runs*, ``b_1``): its routing leaves 582
 violations and its own timing report misses setup at SS and hold at FF.
-Do not integrate revision B's views yet.
+A second ECO (*Runs*, ``b_2``) is not signed off either. Do not integrate
+revision B's views yet.
 
 .. list-table::
    :header-rows: 1

@@ -197,6 +197,24 @@ DRC as sign-off's router check found it.
      - 0
      - 582
      - 15,346 of standard cells, 113,729 cells
+   * - b_2
+     - 1e999fb
+     - Revision A rebuilt on a slower machine: route repair, final database
+     - +4.2
+     - 0
+     - 3.9
+     - 0
+     - 0
+     - 15,144 of standard cells, 111,477 cells
+   * - b_2
+     - edfad47
+     - Revision B: second ECO, placement estimate before detailed route
+     - +6.3
+     - 0
+     - 5.0
+     -
+     -
+     - 15,254 of standard cells, 112,707 cells
 
 Records
 -------
@@ -223,3 +241,5 @@ Records
   first run on the signed-off A.
 - ``route_3.rst``: the third pass, from synthesis of the changed RTL, built
   by ``make signoff`` in a clean checkout, with its sign-off run.
+- ``b_2.rst``: revision A rebuilt from a clean checkout on a slower machine,
+  with its sign-off run, and revision B's second ECO.
