@@ -148,6 +148,22 @@ are 1.15% of A's instances, against 2.17% in the first run.
 Detailed route and sign-off
 ---------------------------
 
-Not finished when this record was written. The route started from
-``5_2_eco.odb`` after revision A's sign-off run had ended, so that the two
-did not share the machine's memory.
+The route stage (``eco/vtx_engine_b_route.tcl``) started at 02:06 from
+``5_2_eco.odb``, after revision A's sign-off run had ended, so that the
+two did not share the machine's memory. The 2,244 changed nets and the
+14,749 neighbours' nets that lost their wires make it nearly a whole route:
+
+.. code-block:: text
+
+   iteration 0: 20,309 violations after 31 min 46 s, peak 31.7 GB
+   iteration 1: 5,683 violations at 80% after 25 min 54 s, 32.5 GB
+
+A's route from scratch had 24,296 violations after its iteration 0 on the
+same machine. Taking the wires off every cell within a row and 0.5 um was
+too wide: it costs close to a full detailed route, about 1 h 40 min here.
+The session ended with iteration 1 still running. The route, the
+``b_repair`` stage with its hold swaps (``eco/hold_swaps.tcl``, which has
+not run yet), B's sign-off and B's own checks have not been run with this
+ECO. The next run should narrow the neighbourhood to the changed cells' own
+row and their pins' reach, and judge the route's violations against the
+first run's 582.
