@@ -306,54 +306,12 @@ eco_legalize [concat $fixed $clock_cells]
 eco_report "revision B ECO"
 eco_unroute
 
-# Take the wires off the neighbours' nets too
-# In the first run the router left 582 violations around the new cells,
-# from its 12th iteration on, and 269 of them lay between the neighbours'
-# kept wires alone. The signal nets of every cell that stands within a row
-# and half a micron of a new, moved or resized cell route again with them.
-# Clock nets keep their wires, so that the tree's timing stays as it was.
-proc eco_unroute_neighbours {halo_um} {
-  set block [ord::get_db_block]
-  set halo [expr {int($halo_um * [$block getDbUnitsPerMicron])}]
-  set rows [dict create]
-  set changed {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] $inst
-    if {[eco_cell_changed $inst]} {
-      lappend changed $inst
-    }
-  }
-  set height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set nets [dict create]
-  foreach inst $changed {
-    set box [$inst getBBox]
-    set x_min [expr {[$box xMin] - $halo}]
-    set x_max [expr {[$box xMax] + $halo}]
-    foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [expr {[$box yMin] + $height}]] {
-      if {![dict exists $rows $y]} continue
-      foreach other [dict get $rows $y] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] <= $x_min || [$other_box xMin] >= $x_max} continue
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-          dict set nets [$net getName] $net
-        }
-      }
-    }
-  }
-  set count 0
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  puts "[llength $changed] cells changed, $count neighbouring nets to route again"
-}
-eco_unroute_neighbours 0.5
+# The neighbours keep their wires
+# A run that also took the wires off every signal net within a row and half
+# a micron of a changed cell (runs/b_2.rst) left 14,749 nets besides the
+# 2,244 changed ones to route, nearly a whole route. The route stage
+# (eco/vtx_engine_b_route.tcl) instead takes the wires off the nets that its
+# first pass leaves in violation, the neighbours' included, and routes again.
 global_route -end_incremental -congestion_report_file $reports/b_1_congestion.rpt
 
 # Connect the new cells to the grid

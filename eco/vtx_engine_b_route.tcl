@@ -14,10 +14,14 @@ if {![grt::have_routes]} {
 # Route the changes
 # The router can stop with DRT-1231 on a pin whose access a change took away.
 # The nets of that pin's cell then lose their wires too and the route runs
-# again, up to three times. When a route ends with violations, the nets
-# that its report names lose their wires, the neighbours' included, and the
-# route runs once more: in the first run, 582 violations stood from the 12th
-# iteration on with the neighbours' wires held.
+# again, up to three times.
+# The neighbours of the changed cells keep their wires. In the first run
+# (runs/b_1.rst), 582 violations stood from the 12th iteration on with the
+# neighbours' wires held, so the first pass stops after 16 iterations. When
+# a pass ends with violations, the nets that its report names lose their
+# wires, the neighbours' included, and the route runs again: once more for
+# 16 iterations, then once without a limit.
+set first_iterations 16
 proc route_violation_nets {file_name} {
   set block [ord::get_db_block]
   set nets [dict create]
@@ -39,11 +43,16 @@ proc route_violation_nets {file_name} {
 }
 
 set block [ord::get_db_block]
-set cleanup_done 0
+set cleanups 0
+set crashes 0
 for {set attempt 1} {1} {incr attempt} {
+  set limit {}
+  if {$cleanups < 2} {
+    set limit [list -droute_end_iter $first_iterations]
+  }
   utl::teeStringBegin
   set failed [catch {
-    detailed_route \
+    detailed_route {*}$limit \
       -output_drc $reports/b_1_route_drc.rpt \
       -save_guide_updates \
       -verbose 1
@@ -56,7 +65,11 @@ for {set attempt 1} {1} {incr attempt} {
     }
     set violations [lindex $counts end]
     puts "detailed route attempt $attempt: $violations violations"
-    if {$violations == 0 || $cleanup_done || $attempt == 4} break
+    if {$violations == 0} break
+    if {$cleanups == 2} {
+      puts "detailed route: $violations violations remain after [expr {$cleanups + 1}] passes"
+      break
+    }
     set nets [route_violation_nets $reports/b_1_route_drc.rpt]
     if {![llength $nets]} {
       error "$violations route violations, and the report names no net"
@@ -66,13 +79,14 @@ for {set attempt 1} {1} {incr attempt} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    file rename -force $reports/b_1_route_drc.rpt $reports/b_1_route_drc_first.rpt
+    incr cleanups
+    file rename -force $reports/b_1_route_drc.rpt $reports/b_1_route_drc_pass$cleanups.rpt
     puts "[llength $nets] nets in violation route again"
-    set cleanup_done 1
     continue
   }
+  incr crashes
   set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $log]
-  if {$attempt == 4 || ![llength $pins]} {
+  if {$crashes == 4 || ![llength $pins]} {
     error "detailed route: $message"
   }
   foreach {match pin} $pins {
