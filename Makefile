@@ -193,7 +193,7 @@ $(BUILD)/5_2_eco.odb: $(STAMPS)/route_eco
 	openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/vtx_engine_b.tcl 2>&1 | tee $(LOGS)/eco.log
 
 # Revision B's incremental detailed route
-$(eval $(call stamp,b_route,$(BUILD)/5_2_eco.odb $(SETUP) eco/vtx_engine_b_route.tcl,$(TOOL_VERSIONS)))
+$(eval $(call stamp,b_route,$(BUILD)/5_2_eco.odb $(SETUP) eco/vtx_engine_b_route.tcl eco/vtx_engine_b_reroute.txt,$(TOOL_VERSIONS)))
 $(BUILD)/5_3_eco.odb: $(STAMPS)/b_route
 	@mkdir -p $(LOGS)
 	@echo "== revision B detailed route at $$(date +%T)"

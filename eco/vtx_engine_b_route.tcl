@@ -22,13 +22,69 @@ if {![grt::have_routes]} {
 # wires, the neighbours' included, and the route runs again: once more for
 # 16 iterations, then once without a limit.
 set first_iterations 16
+
+# Route again, from the start, the nets that an earlier run left in violation
+# eco/vtx_engine_b_reroute.txt is written by this script's run b_3
+# (runs/b_3.rst): each line is 'net NAME' for a net that the router's report
+# named after the first pass, or 'cell NAME' for a cell at whose pin the
+# router stopped with DRT-1231, all of whose signal nets route again. A name
+# that this database lacks (after a route that came out otherwise) is
+# counted and left.
+proc reroute_listed {file_name} {
+  set block [ord::get_db_block]
+  set list_file [open $file_name]
+  set lines [split [read $list_file] "\n"]
+  close $list_file
+  set nets [dict create]
+  set missing 0
+  foreach line $lines {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {![regexp {^(net|cell)\s+(\S+)$} $line -> kind name]} {
+      error "$file_name: unparsed line '$line'"
+    }
+    if {$kind eq "net"} {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        incr missing
+        continue
+      }
+      dict set nets $name $net
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      incr missing
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set count 0
+  dict for {name net} $nets {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "$file_name: $count listed nets route again, $missing names not in this database"
+}
+reroute_listed eco/vtx_engine_b_reroute.txt
+
+# The nets that a router report names, by their database names
+# The report writes brackets escaped, as the database does, so each source is
+# taken as it stands and not read as a Tcl list.
 proc route_violation_nets {file_name} {
   set block [ord::get_db_block]
   set nets [dict create]
   set report [open $file_name]
   while {[gets $report line] >= 0} {
     if {![regexp {^\s*srcs:\s*(.*)$} $line -> sources]} continue
-    foreach source $sources {
+    foreach source [regexp -all -inline {\S+} $sources] {
       if {[regexp {^(inst|obs|iterm|bterm):} $source]} continue
       regsub {^net:} $source {} source
       set net [$block findNet $source]
@@ -43,6 +99,7 @@ proc route_violation_nets {file_name} {
 }
 
 set block [ord::get_db_block]
+set stopped_cells {}
 set cleanups 0
 set crashes 0
 for {set attempt 1} {1} {incr attempt} {
@@ -65,6 +122,8 @@ for {set attempt 1} {1} {incr attempt} {
     }
     set violations [lindex $counts end]
     puts "detailed route attempt $attempt: $violations violations"
+    # Keep each pass's routes, whatever comes after
+    write_db $build/5_3_eco_pass.odb
     if {$violations == 0} break
     if {$cleanups == 2} {
       puts "detailed route: $violations violations remain after [expr {$cleanups + 1}] passes"
@@ -81,6 +140,16 @@ for {set attempt 1} {1} {incr attempt} {
     }
     incr cleanups
     file rename -force $reports/b_1_route_drc.rpt $reports/b_1_route_drc_pass$cleanups.rpt
+    # The list that a later run may take as eco/vtx_engine_b_reroute.txt
+    set listed [open $reports/b_1_reroute_pass$cleanups.txt w]
+    puts $listed "# Nets in violation after pass $cleanups of eco/vtx_engine_b_route.tcl, and the cells where it stopped"
+    foreach cell $stopped_cells {
+      puts $listed "cell $cell"
+    }
+    foreach net $nets {
+      puts $listed "net [$net getName]"
+    }
+    close $listed
     puts "[llength $nets] nets in violation route again"
     continue
   }
@@ -100,6 +169,7 @@ for {set attempt 1} {1} {incr attempt} {
         odb::dbWire_destroy [$net getWire]
       }
     }
+    lappend stopped_cells [$inst getName]
     puts "detailed route attempt $attempt stopped at $pin, whose nets route again"
   }
 }
