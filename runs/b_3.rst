@@ -1,0 +1,129 @@
+Revision B, third ECO run
+=========================
+
+The third run keeps the second ECO (``runs/b_2.rst``) but routes only the
+nets that the ECO changed, not every neighbour's. It starts from the same
+revision A, rebuilt from commit 1e999fb on the slower machine, whose
+database was copied into this checkout's build folder with its stage
+stamps. Every stamp of revision A's stages matched the files of this
+commit, so ``make`` rebuilt nothing of A. Timing is the stages' own report,
+both corners, with B's 10 ps of hold uncertainty and 110 ps transition
+limit. Detailed routing runs on 8 threads, the rest on 4.
+
+Revision A's own checks on the rebuilt database
+-----------------------------------------------
+
+``make REVISION=a own-checks`` (commit 3b13385, A's files as in 1e999fb)
+ran on the rebuilt database in 58 minutes, beside B's ECO and route. Every
+check passed, and each one failed on its bad input as it must:
+
+.. code-block:: text
+
+   FIGURE scan_chains 8 lengths 1229..1230 pass
+   PASS scan capture: 0 flops wrong with the clocks pulsed apart, 2 flops took the other domain's new value with both together
+   FIGURE scan_capture_races 45 worst_ff_ps -98.9 worst_ss_ps -149.4 simulated 2 apart_wrong 0 pass
+   FIGURE reset_unknown_outputs 0
+   FIGURE reset_netlist_unknown_outputs 0
+   FIGURE slvt_share_pct 16.77
+   FIGURE hold_area_pct 1.71
+   FIGURE utilization_pct 58.77
+   FIGURE clock_core_clk_registers_ss_skew_ps 81.2
+   FIGURE clock_core_clk_registers_ss_insertion_max_ps 401.3
+   FIGURE clock_ring_clk_registers_ss_skew_ps 19.9
+   own-checks exit 0
+
+The ECO
+-------
+
+``eco/vtx_engine_b.tcl`` as in commit 919d49e: the second ECO with the
+neighbourhood unroute taken out. It took 10 minutes and gave the same
+figures as the second run, to the cell:
+
+.. code-block:: text
+
+   slow  setup WNS      6.3 TNS        0.0  hold WNS      6.1 TNS        0.0
+   fast  setup WNS    212.3 TNS        0.0  hold WNS      5.0 TNS        0.0
+   revision B ECO: 1230 cells added, 229 resized, 108 moved, of 116589
+   2244 nets to route again
+
+So 2,244 nets lost their wires, against 16,993 in the second run.
+
+Detailed route, first run
+-------------------------
+
+``eco/vtx_engine_b_route.tcl`` as in commit 919d49e, first pass limited to
+16 iterations. Each of the router's first three iterations still works over
+the whole block, about 26 minutes each here, however few nets changed:
+
+.. code-block:: text
+
+   pin access                             9 min 14 s
+   iteration 0: 6,265 violations         27 min 17 s, peak 31.9 GB
+   iteration 1:   525 violations         25 min 17 s
+   iteration 2: stopped with DRT-1231 on solver.captured[0][22]$_DFF_P_/D
+   (the cell's nets lost their wires, and the pass began again)
+   iteration 0: 6,847 violations         26 min 28 s
+   iteration 1:   982 violations         27 min 17 s, peak 33.5 GB
+   iteration 2:   905 violations          8 min  2 s
+   iteration 3:   456 violations          6 min  8 s
+   iteration 4 to 15: 454 violations, under 20 s in all
+
+The first run of the second ECO's route had stopped at the same pin
+(``runs/b_1.rst``). The 454 violations lay on M2 (314), M1 (89) and M3 (37),
+a few on M4, M7 and vias: metal spacing (247), shorts (108) and end-of-line
+rules (80). They name 348 nets, 55 of them clock nets, and 217 of the
+348 were neighbours' nets whose wires the pass held (the second run below
+counts them). From the fifth iteration on the router spent no time on
+them, so more iterations would not have helped.
+
+The script should then have taken the wires off those 348 nets and routed
+again. It read the report's sources as a Tcl list, which took the
+backslashes out of the escaped bracket names
+(``solver.group_add\[1\].cofactor_shifted\[15\]``), so the database lookup
+failed, and the stage stopped before it wrote its routes. Two hours and
+forty minutes of routing were lost. Commit 1b4c8aa reads each source as it
+stands (tried on this report: 348 nets found), writes each pass's routes to
+``5_3_eco_pass.odb`` before anything else, and writes the list of the nets
+in violation in the form that ``eco/vtx_engine_b_reroute.txt`` takes.
+
+Detailed route, second run
+--------------------------
+
+``eco/vtx_engine_b_reroute.txt``, written from the first run's report,
+names the 348 nets and the cell of the DRT-1231 stop. The route stage now
+takes their wires off before the first pass, so that the neighbours in the
+way route together with the changed nets. 217 of the listed nets still had
+wires; the rest were changed nets already.
+
+Revision A's release run
+------------------------
+
+``signoff run signoff/vtx_engine.toml -j 4 --release`` ran at commit
+1b4c8aa on the same rebuilt database of revision A, beside B's route, in
+1 hour 14 minutes:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  goals        8 of 8 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS vtx_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+So revision A passes the release bars on a database that ``make signoff``
+rebuilt from a clean checkout (commit 1e999fb, whose files for revision A
+equal this commit's), and its own checks pass on the same database. The
+record check compared the run with ``runs/signoff.csv``, which still holds
+the third pass's figures; this run's figures lie within its 2%.
+
+Memory
+------
+
+The route's first attempt of the second run was stopped by the kernel's
+out-of-memory killer 20 minutes into its iteration 0 (32.3 GB resident),
+while the release run above held about 15 GB. The route was started again
+at once, with the release run's processes marked to be killed first. The
+detailed route of this block and a whole sign-off run do not fit the
+machine's 47 GB side by side.
