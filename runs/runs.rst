@@ -216,6 +216,25 @@ DRC as sign-off's router check found it.
      -
      - 15,254 of standard cells, 112,707 cells
 
+   * - b_3
+     - 1b4c8aa
+     - Revision A rebuilt (as ``b_2``): own checks and ``signoff run --release``, SIGNOFF PASS
+     - +4.2
+     - 0
+     - 3.9
+     - 0
+     - 0
+     - 15,144 of standard cells, 111,477 cells
+   * - b_3
+     - 919d49e
+     - Revision B: second ECO, changed nets alone routed; first detailed route pass
+     - +6.3
+     - 0
+     - 5.0
+     -
+     - 454
+     - 15,254 of standard cells, 112,707 cells
+
 Records
 -------
 
@@ -243,3 +262,5 @@ Records
   by ``make signoff`` in a clean checkout, with its sign-off run.
 - ``b_2.rst``: revision A rebuilt from a clean checkout on a slower machine,
   with its sign-off run, and revision B's second ECO.
+- ``b_3.rst``: revision A's own checks and release run on the rebuilt
+  database, and revision B's second ECO with only the changed nets routed.
