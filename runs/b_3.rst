@@ -127,3 +127,25 @@ while the release run above held about 15 GB. The route was started again
 at once, with the release run's processes marked to be killed first. The
 detailed route of this block and a whole sign-off run do not fit the
 machine's 47 GB side by side.
+
+Second run's result
+~~~~~~~~~~~~~~~~~~~
+
+Started again at 07:27 after the stop for memory, on 8 threads, the route
+ended clean in its first pass, without the DRT-1231 stop:
+
+.. code-block:: text
+
+   eco/vtx_engine_b_reroute.txt: 217 listed nets route again, 0 names not in this database
+   pin access                             11 min 47 s
+   iteration 0: 6,655 violations          25 min 19 s, peak 32.1 GB
+   iteration 1:   195 violations          29 min 28 s, peak 33.0 GB
+   iteration 2:    53 violations           3 min 43 s
+   iteration 3:     1 violation            9 min 58 s
+   iteration 4:     0 violations               8 s
+   detailed route attempt 1: 0 violations
+
+The route took 1 hour 22 minutes, against 2 hours 33 minutes for the
+first run's two attempts that ended at 454 violations. So the violations
+of the first run came from the neighbours' held wires, and routing those
+neighbours together with the changed nets removed them.
