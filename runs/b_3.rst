@@ -149,3 +149,47 @@ The route took 1 hour 22 minutes, against 2 hours 33 minutes for the
 first run's two attempts that ended at 454 violations. So the violations
 of the first run came from the neighbours' held wires, and routing those
 neighbours together with the changed nets removed them.
+
+Repair on the extracted wires and the final database
+----------------------------------------------------
+
+The ``b_repair`` stage took 5 minutes on ``5_3_eco.odb``. Extraction of
+the routed ECO read setup 21.6 ps short at SS on the estimate's +6.3 ps:
+
+.. code-block:: text
+
+   slow  setup WNS    -21.6 TNS      -22.1  hold WNS      9.3 TNS        0.0
+   fast  setup WNS    237.7 TNS        0.0  hold WNS      2.9 TNS        0.0
+   setup round 1: 7 endpoints under 5 ps, worst -21.6 ps, 15 cells swapped to SLVT
+   setup round 2: 3 endpoints under 5 ps, worst -15.1 ps, 1 cells swapped to SLVT
+   setup round 6: 3 endpoints under 5 ps, worst -15.1 ps, 2 cells swapped to SLVT
+   slew: 42 drivers of nets over 100 ps swapped to SLVT, 8 already SLVT or not swappable
+   16 swaps of registers and clock gates undone, which revision B keeps
+   route ECO: 0 cells added, 57 resized, 0 moved, of 117819
+   hold round 1: 0 endpoints under 2.0 ps, worst 0.0 ps, 0 cells slowed, 0 paths with no cell to slow
+
+``eco/hold_swaps.tcl`` ran here for the first time and found nothing to
+do: hold at FF is +2.9 ps with B's 10 ps of uncertainty. The final
+database reads the same as the repair:
+
+.. code-block:: text
+
+   slow  setup WNS    -15.1 TNS      -15.1  hold WNS      9.3 TNS        0.0
+   fast  setup WNS    237.7 TNS        0.0  hold WNS      2.9 TNS        0.0
+   cells 112707, area 15253.9 um2, hold buffers 2738 (272.6 um2)
+
+One endpoint misses setup: ``ingest.convert.term_5[0][165]$_DFF_P_/D``,
+from ``ingest.convert.res_t_4[1]$_DFF_P_``, 15.1 ps short. Every cell on
+the path is SLVT already, so the swap repair cannot reach it. Its last
+58.5 ps are two BUFx3 repeaters that the ECO's slew repair put on the net
+from ``_145365_`` (XNOR2x2) to the register's D pin, ``wire11557`` and
+``wire11556``: the estimate read the path as met, and the routed wires
+read it short. Nine pins stay over the 110 ps transition limit, up to
+112.25 ps at ``sorter.pair_best[47]$_DFF_P_/D``, the same pin that stood at
+112.8 ps in the first ECO. Why the ECO left that net alone has not been
+read yet.
+
+The next ECO round, a script on this routed database, has two causes to
+fix: the repeater pair on the failing path (one stronger buffer, placed
+by the driver, or none), and the nets whose loads the routed ECO takes
+over 110 ps, chosen from this database's extracted wires.
