@@ -193,3 +193,59 @@ The next ECO round, a script on this routed database, has two causes to
 fix: the repeater pair on the failing path (one stronger buffer, placed
 by the driver, or none), and the nets whose loads the routed ECO takes
 over 110 ps, chosen from this database's extracted wires.
+
+Sign-off run
+------------
+
+``make REVISION=b signoff-revision`` built the GDS and the views of the
+final database and started ``signoff run signoff/vtx_engine_b.toml -j 8
+--record`` at 09:15 (commit 82ed7b6). Its checks up to ``power`` had
+reported when this record was written:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   FAIL  electrical   9 of 13 items passed
+         fail slew/func/FF: 7 pins over; worst _131605_/A1 0.1118 ns (at most 0.11)
+         fail slew/shift/FF: 7 pins over; worst _131605_/A1 0.1118 ns (at most 0.11)
+         fail slew/func/SS: 2 pins over; worst sorter.pair_best[47]$_DFF_P_/D 0.1123 ns (at most 0.11)
+         fail slew/shift/SS: 2 pins over; worst sorter.pair_best[47]$_DFF_P_/D 0.1123 ns (at most 0.11)
+   FAIL  slack        38 of 41 items passed
+         fail pending/hold/func/FF: nothing fails under the pending row vtx_engine_b:slack:hold/func/FF: remove the row
+         fail pending/hold/shift/FF: nothing fails under the pending row vtx_engine_b:slack:hold/shift/FF: remove the row
+         fail setup/func/SS: -0.015124 ns (at least 0), ingest.convert.res_t_4[1]$_DFF_P_/QN to ingest.convert.term_5[0][165]$_DFF_P_/D; 1 of 20978 endpoints miss
+   PASS  corners, lvs, exceptions, constrained, clocks, sdc, power
+
+Against the first ECO (``runs/b_1.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Class (sign-off)
+     - First ECO
+     - Third run of the second ECO
+   * - Setup at SS
+     - -13.5 ps, 17 endpoints
+     - -15.1 ps, 1 endpoint
+   * - Hold at FF, both modes
+     - -1.4 ps, 5 endpoints
+     - met
+   * - Transition at SS
+     - 1 pin, 112.8 ps
+     - 2 pins, up to 112.3 ps
+   * - Transition at FF
+     - met
+     - 7 pins, up to 111.8 ps
+   * - Router violations
+     - 582
+     - 0
+   * - Cells added, moved (own report)
+     - 2,252, 164
+     - 1,230, 108
+
+Hold now passes at every corner, so the two pending rows for hold have
+nothing under them and must go. The setup and transition misses are
+revision B's open items. The pins over the limit at FF were not in the
+stage's own electrical report, which reads the slow corner only.
