@@ -247,5 +247,5 @@ Against the first ECO (``runs/b_1.rst``):
 
 Hold now passes at every corner, so the two pending rows for hold have
 nothing under them and must go. The setup and transition misses are
-revision B's open items. The pins over the limit at FF were not in the
-stage's own electrical report, which reads the slow corner only.
+revision B's open items. The stage's own electrical report of the final
+database lists the same nine pins, up to 112.25 ps.
