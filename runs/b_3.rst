@@ -249,3 +249,23 @@ Hold now passes at every corner, so the two pending rows for hold have
 nothing under them and must go. The setup and transition misses are
 revision B's open items. The stage's own electrical report of the final
 database lists the same nine pins, up to 112.25 ps.
+
+The run ended at 10:00 after 45 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  goals        9 of 9 items passed
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL vtx_engine_b (not signed off): 27 passed; failed: slack, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures in ``runs/signoff.csv`` replace the first ECO's: setup
+-0.015124 ns, hold +0.002927 ns, ``eco_share`` 0.0120 (cells added plus
+moved over A's instances, against the 4% goal), cell area 15,253.9 um2,
+power 47.24 mW (an estimate: typical-only memory views), wire 544,566 um.
+``signoff/pending`` now lists this run's five misses for B, and the two
+hold rows are gone. B's own checks started after the run; their result is
+not in this record.
+
