@@ -266,6 +266,37 @@ Its figures in ``runs/signoff.csv`` replace the first ECO's: setup
 moved over A's instances, against the 4% goal), cell area 15,253.9 um2,
 power 47.24 mW (an estimate: typical-only memory views), wire 544,566 um.
 ``signoff/pending`` now lists this run's five misses for B, and the two
-hold rows are gone. B's own checks started after the run; their result is
-not in this record.
+hold rows are gone.
+
+Revision B's own checks on this database
+----------------------------------------
+
+``make REVISION=b signoff-revision`` went on to ``make own-checks`` on the
+same final database once the sign-off run ended, from 10:00 to 11:07.
+Every check passed, and each one failed on its bad input as it must (the
+log's last line is the sign-off run's FAIL, which makes the target's exit
+status 2):
+
+.. code-block:: text
+
+   FIGURE scan_chains 8 lengths 1229..1230 pass
+   PASS scan capture: 0 flops wrong with the clocks pulsed apart, 2 flops took the other domain's new value with both together
+   FIGURE scan_capture_races 45 worst_ff_ps -97.8 worst_ss_ps -147.3 simulated 2 apart_wrong 0 pass
+   FIGURE reset_unknown_outputs 0
+   FIGURE reset_netlist_unknown_outputs 0
+   FIGURE slvt_share_pct 16.79
+   FIGURE hold_area_pct 1.75
+   FIGURE utilization_pct 59.10
+   FIGURE clock_core_clk_registers_ss_skew_ps 79.2
+   FIGURE clock_core_clk_registers_ss_insertion_max_ps 400.8
+   FIGURE clock_ring_clk_registers_ss_skew_ps 19.9
+   check-views: PASS
+   FIGURE cells_added 1230
+   FIGURE cells_removed 0
+   FIGURE cells_moved 108
+   FIGURE cells_resized 284
+   FIGURE cells_changed_pct 1.20
+
+The clock tree reads as revision A's within 2 ps of skew and 1 ps of
+insertion, as it must with clock buffers only resized.
 
