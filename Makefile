@@ -216,11 +216,49 @@ $(BUILD)/5_4_repair.odb: $(STAMPS)/b_repair
 	$(call run_stage,route_eco)
 	@echo "== hold swaps at $$(date +%T)"
 	$(OPENROAD) eco/hold_swaps.tcl 2>&1 | tee $(LOGS)/hold_swaps.log
+
+# Revision B's second ECO round, on the first round's repaired database
+# Its own extraction, then the changes to their incremental global route.
+$(eval $(call stamp,b_extract2,$(BUILD)/5_4_repair.odb $(SETUP) flow/route_extract.tcl,$(TOOL_VERSIONS)))
+$(BUILD)/5_4_repair.spef: $(STAMPS)/b_extract2
+	@mkdir -p $(LOGS)
+	@echo "== extraction of 5_4_repair at $$(date +%T)"
+	ROUTE_INPUT=5_4_repair $(OPENROAD) flow/route_extract.tcl 2>&1 | tee $(LOGS)/round2_extract.log
+
+$(eval $(call stamp,b_round2,$(BUILD)/5_4_repair.odb $(BUILD)/5_4_repair.spef $(SETUP) $(REPORT) eco/vtx_engine_b_round2.tcl flow/eco.tcl $(FUNC_SDC) $(FLOW_SDC) $(REVISION_SDC),$(TOOL_VERSIONS)))
+$(BUILD)/5_5_round2.odb: $(STAMPS)/b_round2
+	@mkdir -p $(LOGS)
+	@echo "== revision B ECO round 2 at $$(date +%T)"
+	openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/vtx_engine_b_round2.tcl 2>&1 | tee $(LOGS)/round2.log
+
+# The second round's detailed route, by the first round's route stage
+$(eval $(call stamp,b_route2,$(BUILD)/5_5_round2.odb $(SETUP) eco/vtx_engine_b_route.tcl,$(TOOL_VERSIONS)))
+$(BUILD)/5_6_route2.odb: $(STAMPS)/b_route2
+	@mkdir -p $(LOGS)
+	@echo "== revision B round 2 detailed route at $$(date +%T)"
+	ROUTE_STAGE_INPUT=5_5_round2 ROUTE_STAGE_OUTPUT=5_6_route2 ROUTE_STAGE_REPORT=b_5_round2 ROUTE_STAGE_LIST=none \
+	  openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/vtx_engine_b_route.tcl 2>&1 | tee $(LOGS)/round2_route.log
+
+# The second round's repair on its extracted routes, as b_repair
+$(eval $(call stamp,b_repair2,$(BUILD)/5_6_route2.odb $(SETUP) $(REPORT) flow/route_extract.tcl flow/route_eco.tcl flow/eco.tcl eco/hold_swaps.tcl $(FUNC_SDC) $(FLOW_SDC) $(REVISION_SDC),$(TOOL_VERSIONS)))
+$(BUILD)/5_7_repair.odb: export ROUTE_INPUT := 5_6_route2
+$(BUILD)/5_7_repair.odb: export ROUTE_OUTPUT := 5_7_swap
+$(BUILD)/5_7_repair.odb: export ECO_SLEW_LIMIT := 100
+$(BUILD)/5_7_repair.odb: export ECO_KEEP_REGISTERS := 1
+$(BUILD)/5_7_repair.odb: export HOLD_INPUT := 5_7_swap
+$(BUILD)/5_7_repair.odb: export HOLD_SPEF := 5_6_route2
+$(BUILD)/5_7_repair.odb: export HOLD_OUTPUT := 5_7_repair
+$(BUILD)/5_7_repair.odb: $(STAMPS)/b_repair2
+	@mkdir -p $(LOGS)
+	@echo "== revision B round 2 repair at $$(date +%T)"
+	$(OPENROAD) flow/route_extract.tcl 2>&1 | tee $(LOGS)/round2_repair_extract.log
+	$(OPENROAD) flow/route_eco.tcl 2>&1 | tee $(LOGS)/round2_repair.log
+	$(OPENROAD) eco/hold_swaps.tcl 2>&1 | tee $(LOGS)/round2_hold_swaps.log
 endif
 
 # Row fill, on the last repaired database
 ifeq ($(REVISION),b)
-FILL_INPUT := 5_4_repair
+FILL_INPUT := 5_7_repair
 else
 FILL_INPUT := 5_3_eco
 endif

@@ -1,9 +1,23 @@
 # Revision B: detailed route of the ECO
 
 # Opens the database that eco/vtx_engine_b.tcl left after its incremental
-# global route, and routes the nets whose wires it took off.
+# global route, and routes the nets whose wires it took off. The second ECO
+# round (eco/vtx_engine_b_round2.tcl) routes its own database with the
+# same stage: ROUTE_STAGE_INPUT and ROUTE_STAGE_OUTPUT name the databases,
+# ROUTE_STAGE_REPORT the reports' prefix, and ROUTE_STAGE_LIST the list of
+# nets to route again from the start ('none' for no list).
 source flow/setup.tcl
-open_stage $build/5_2_eco.odb
+set route_input 5_2_eco
+set route_output 5_3_eco
+set route_report b_1
+set route_list eco/vtx_engine_b_reroute.txt
+if {[info exists ::env(ROUTE_STAGE_INPUT)]} {
+  set route_input $::env(ROUTE_STAGE_INPUT)
+  set route_output $::env(ROUTE_STAGE_OUTPUT)
+  set route_report $::env(ROUTE_STAGE_REPORT)
+  set route_list $::env(ROUTE_STAGE_LIST)
+}
+open_stage $build/$route_input.odb
 set_thread_count 8
 set reports $build/reports
 file mkdir $reports
@@ -73,7 +87,9 @@ proc reroute_listed {file_name} {
   }
   puts "$file_name: $count listed nets route again, $missing names not in this database"
 }
-reroute_listed eco/vtx_engine_b_reroute.txt
+if {$route_list ne "none"} {
+  reroute_listed $route_list
+}
 
 # The nets that a router report names, by their database names
 # The report writes brackets escaped, as the database does, so each source is
@@ -110,7 +126,7 @@ for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
     detailed_route {*}$limit \
-      -output_drc $reports/b_1_route_drc.rpt \
+      -output_drc $reports/${route_report}_route_drc.rpt \
       -save_guide_updates \
       -verbose 1
   } message]
@@ -123,13 +139,13 @@ for {set attempt 1} {1} {incr attempt} {
     set violations [lindex $counts end]
     puts "detailed route attempt $attempt: $violations violations"
     # Keep each pass's routes, whatever comes after
-    write_db $build/5_3_eco_pass.odb
+    write_db $build/${route_output}_pass.odb
     if {$violations == 0} break
     if {$cleanups == 2} {
       puts "detailed route: $violations violations remain after [expr {$cleanups + 1}] passes"
       break
     }
-    set nets [route_violation_nets $reports/b_1_route_drc.rpt]
+    set nets [route_violation_nets $reports/${route_report}_route_drc.rpt]
     if {![llength $nets]} {
       error "$violations route violations, and the report names no net"
     }
@@ -139,9 +155,9 @@ for {set attempt 1} {1} {incr attempt} {
       }
     }
     incr cleanups
-    file rename -force $reports/b_1_route_drc.rpt $reports/b_1_route_drc_pass$cleanups.rpt
+    file rename -force $reports/${route_report}_route_drc.rpt $reports/${route_report}_route_drc_pass$cleanups.rpt
     # The list that a later run may take as eco/vtx_engine_b_reroute.txt
-    set listed [open $reports/b_1_reroute_pass$cleanups.txt w]
+    set listed [open $reports/${route_report}_reroute_pass$cleanups.txt w]
     puts $listed "# Nets in violation after pass $cleanups of eco/vtx_engine_b_route.tcl, and the cells where it stopped"
     foreach cell $stopped_cells {
       puts $listed "cell $cell"
@@ -173,4 +189,4 @@ for {set attempt 1} {1} {incr attempt} {
     puts "detailed route attempt $attempt stopped at $pin, whose nets route again"
   }
 }
-write_db $build/5_3_eco.odb
+write_db $build/$route_output.odb
