@@ -18,14 +18,12 @@ Both revisions name their module, macro and Liberty cell ``vtx_engine``,
 so one chip netlist holds one revision.
 
 Status of the views: revision A's views come from a database that
-``signoff`` passed (*Runs*, ``route_3``). Revision B's views are built, but
-B has not passed sign-off (*Runs*, ``b_1``): its routing leaves 582
-violations and its own timing report misses setup at SS and hold at FF.
-A second ECO (*Runs*, ``b_2`` and ``b_3``) is not signed off either: it
-misses setup at SS by 15.1 ps on one endpoint and the transition limit by
-up to 2.3 ps on nine pins. Do
-not integrate revision B's views yet. Revision A's rebuilt database
-(*Runs*, ``b_3``) also passes the release bars of ``signoff``.
+``signoff`` passed (*Runs*, ``route_3``), and its rebuilt database (*Runs*,
+``b_3``) also passes the release bars of ``signoff``. Revision B's views
+come from the database of its second ECO round, which ``signoff`` passed
+(*Runs*, ``b_4``): setup +4.2 ps at SS, hold +2.4 ps at FF, no pin over
+110 ps. Neither revision is released yet (release 1.0), so the views may
+still change with a release build.
 
 .. list-table::
    :header-rows: 1

@@ -234,6 +234,15 @@ DRC as sign-off's router check found it.
      -
      - 454
      - 15,254 of standard cells, 112,707 cells
+   * - b_4
+     - e81c55d
+     - Revision B: second ECO round on the routed first round; sign-off
+     - +4.2
+     - 0
+     - 2.4
+     -
+     - 0
+     - 15,255 of standard cells, 112,715 cells
 
 Records
 -------
@@ -264,3 +273,5 @@ Records
   with its sign-off run, and revision B's second ECO.
 - ``b_3.rst``: revision A's own checks and release run on the rebuilt
   database, and revision B's second ECO with only the changed nets routed.
+- ``b_4.rst``: revision B's second ECO round on the first round's routed
+  database, its route and its sign-off run (SIGNOFF PASS).
