@@ -187,3 +187,31 @@ round left alone. Against the first round's final database:
 ``runs/signoff.csv`` holds this run's figures for B: setup +0.00416 ns,
 hold +0.002364 ns, ``eco_share`` 0.0121, cell area 15,255.1 um2, power
 47.25 mW (an estimate: typical-only memory views), wire 544,615 um.
+
+Revision B's own checks on this database
+----------------------------------------
+
+``make REVISION=b signoff-revision`` went on to ``make own-checks`` on the
+same database from 18:24 to 19:25, and exited 0: every check passed, and
+each one failed on its bad input as it must.
+
+.. code-block:: text
+
+   FIGURE scan_chains 8 lengths 1229..1230 pass
+   PASS scan capture: 0 flops wrong with the clocks pulsed apart, 2 flops took the other domain's new value with both together
+   FIGURE scan_capture_races 45 worst_ff_ps -97.6 worst_ss_ps -147.1 simulated 2 apart_wrong 0 pass
+   FIGURE reset_unknown_outputs 0
+   FIGURE reset_netlist_unknown_outputs 0
+   FIGURE slvt_share_pct 16.83
+   FIGURE hold_area_pct 1.75
+   FIGURE utilization_pct 59.10
+   FIGURE clock_core_clk_registers_ss_skew_ps 79.2
+   FIGURE clock_core_clk_registers_ss_insertion_max_ps 401.4
+   FIGURE clock_ring_clk_registers_ss_skew_ps 20.3
+   check-views: PASS
+   FIGURE cells_added 1238
+   FIGURE cells_removed 0
+   FIGURE cells_moved 108
+   FIGURE cells_resized 323
+   FIGURE cells_changed_pct 1.21
+   B round 2 signoff-revision exit 0
