@@ -215,3 +215,24 @@ each one failed on its bad input as it must.
    FIGURE cells_resized 323
    FIGURE cells_changed_pct 1.21
    B round 2 signoff-revision exit 0
+
+Revision B's release run
+------------------------
+
+``signoff run signoff/vtx_engine_b.toml -j 4 --release`` ran at commit
+cf3b7c2 on the same database, beside the own checks, from 18:52 to 20:13:
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  goals        9 of 9 items passed
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS vtx_engine_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+So revision B passes the release bars too, and its figures lie within the
+record check's bounds of those in ``runs/signoff.csv``. Release 1.0 is
+still not made: no single ``make signoff`` has built both revisions from
+a clean checkout.
