@@ -537,11 +537,10 @@ signoff-revision: $(BUILD)/6_final.gds views
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+# Both revisions, their sign-off runs and own checks, two jobs at a time
+# (flow/release.sh gives the order)
 signoff:
-	status=0; \
-	$(MAKE) --no-print-directory REVISION=a signoff-revision || status=1; \
-	$(MAKE) --no-print-directory REVISION=b signoff-revision || status=1; \
-	exit $$status
+	flow/release.sh
 
 # Scan shift through every chain on the final netlist
 scan-shift: $(BUILD)/6_final.odb
