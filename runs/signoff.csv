@@ -8,14 +8,14 @@ vtx_engine,die_area_um2,34721.4
 vtx_engine,die_aspect,2
 vtx_engine,excepted_endpoints,221
 vtx_engine,exceptions,14
-vtx_engine,hold_slack_ns,0.003517
+vtx_engine,hold_slack_ns,0.003893
 vtx_engine,max_delays_ns,1
 vtx_engine,period_ns,1.0395
-vtx_engine,power_mw,47.2181
-vtx_engine,setup_slack_ns,0.005492
+vtx_engine,power_mw,47.2187
+vtx_engine,setup_slack_ns,0.004244
 vtx_engine,synth_cells,102974
 vtx_engine,timed_endpoints,42062
-vtx_engine,wire_length_um,543015
+vtx_engine,wire_length_um,543057
 vtx_engine_b,bench_event_cycles,656
 vtx_engine_b,bench_latency_cycles,1728
 vtx_engine_b,bench_strip_loop_cycles,32
