@@ -17,13 +17,14 @@ transition limit at every corner, against 5 ps and 160 ps in revision A.
 Both revisions name their module, macro and Liberty cell ``vtx_engine``,
 so one chip netlist holds one revision.
 
-Status of the views: revision A's views come from a database that
-``signoff`` passed (*Runs*, ``route_3``), and its rebuilt database (*Runs*,
-``b_3``) also passes the release bars of ``signoff``. Revision B's views
-come from the database of its second ECO round, which ``signoff`` passed
-(*Runs*, ``b_4``): setup +4.2 ps at SS, hold +2.4 ps at FF, no pin over
-110 ps. Neither revision is released yet (release 1.0), so the views may
-still change with a release build.
+Status of the views: release 1.0 (*Runs*, ``release_1``). Both
+revisions' views come from the databases of the release build, ``make
+signoff`` at commit 8809b69, on which ``signoff`` gave SIGNOFF PASS for
+both. Revision A: setup +4.2 ps at SS, hold +3.9 ps at FF, worst
+transition 143.0 ps against 160 ps. Revision B: setup +4.2 ps at SS, hold
++2.4 ps at FF, worst transition 104.3 ps against 110 ps. Revision B's
+database is the same, byte for byte, as the one of its second ECO round
+(*Runs*, ``b_4``).
 
 .. list-table::
    :header-rows: 1

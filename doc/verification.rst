@@ -390,6 +390,18 @@ Three places are reached by one test each:
        term, whose sum stays within the mean of its two diagonal sums plus
        one LSB per track, so the branch is reached through b0 and b1 alone.
 
+Equivalence of the netlists
+---------------------------
+
+Sign-off's ``equiv`` check compares each final netlist with the RTL, with
+``scan_en`` and ``test_mode`` at 0 and the scan outputs left out. In the
+release run (``runs/release_1.rst``) it passed for both revisions, but not
+as a full proof: 8 of its 32,657 compare points rest on 20,000 random
+cycles. The report names bits 0 to 2 of
+``ingest.gen_sum[5].gen_bank[0].total`` and five more. Those points are
+shown equal by simulation, not proved; the bench's runs on the final
+netlist (sign-off's ``gatesim``) pass too, which is also simulation.
+
 Not yet run
 -----------
 

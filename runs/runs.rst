@@ -243,6 +243,24 @@ DRC as sign-off's router check found it.
      -
      - 0
      - 15,255 of standard cells, 112,715 cells
+   * - release_1 (A)
+     - 8809b69
+     - Release 1.0: ``make signoff``, revision A up to date; sign-off
+     - +4.2
+     - 0
+     - 3.9
+     -
+     - 0
+     - 15,144 of standard cells, 111,477 cells
+   * - release_1 (B)
+     - 8809b69
+     - Release 1.0: ``make signoff``, revision B rebuilt; sign-off
+     - +4.2
+     - 0
+     - 2.4
+     -
+     - 0
+     - 15,255 of standard cells, 112,715 cells
 
 Records
 -------
@@ -275,3 +293,5 @@ Records
   database, and revision B's second ECO with only the changed nets routed.
 - ``b_4.rst``: revision B's second ECO round on the first round's routed
   database, its route and its sign-off run (SIGNOFF PASS).
+- ``release_1.rst``: release 1.0, ``make signoff`` of both revisions in a
+  clean checkout, its sign-off runs, own checks and release runs.
