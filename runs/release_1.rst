@@ -233,8 +233,20 @@ Release bars
 databases, each with its own ``--out``: revision B's at commit 8809b69 (its
 rows of ``runs/signoff.csv`` are the same at e787a62), started at
 01:34:58 with 4 jobs beside the release run's last jobs, and revision A's
-at commit e787a62, started at 02:27:25 with 8 jobs. Their results are not
-in yet.
+at commit e787a62, started at 02:27:25 with 8 jobs:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS vtx_engine_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   (01:34:58 to 02:51:43)
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS vtx_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   (02:27:25 to 03:05:33)
+
+Both configurations pass the release bars: no open item, and every
+recorded figure within the record check's bounds.
 
 What stays open
 ---------------

@@ -245,7 +245,7 @@ DRC as sign-off's router check found it.
      - 15,255 of standard cells, 112,715 cells
    * - release_1 (A)
      - 8809b69
-     - Release 1.0: ``make signoff``, revision A up to date; sign-off
+     - Release 1.0: ``make signoff``, revision A up to date; sign-off and ``--release``
      - +4.2
      - 0
      - 3.9
@@ -254,7 +254,7 @@ DRC as sign-off's router check found it.
      - 15,144 of standard cells, 111,477 cells
    * - release_1 (B)
      - 8809b69
-     - Release 1.0: ``make signoff``, revision B rebuilt; sign-off
+     - Release 1.0: ``make signoff``, revision B rebuilt; sign-off and ``--release``
      - +4.2
      - 0
      - 2.4
