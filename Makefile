@@ -172,11 +172,21 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/detailed_route
 # Repair on the extracted routes
 # Extraction runs in a session of its own, because it drops the router's
 # patches from the database it works on.
+# The route repair trims the clock branches and swaps thresholds for setup
+# and slew, then the hold swaps, which stop on anything still missed.
 ifeq ($(REVISION),a)
-$(eval $(call stamp,route_eco,$(BUILD)/5_2_route.odb $(SETUP) $(REPORT) flow/route_extract.tcl flow/route_eco.tcl flow/eco.tcl $(FUNC_SDC) $(FLOW_SDC),$(TOOL_VERSIONS)))
+$(eval $(call stamp,route_eco,$(BUILD)/5_2_route.odb $(SETUP) $(REPORT) flow/route_extract.tcl flow/route_eco.tcl flow/eco.tcl flow/clock_balance.tcl eco/hold_swaps.tcl $(FUNC_SDC) $(FLOW_SDC),$(TOOL_VERSIONS)))
+$(BUILD)/5_3_eco.odb: export ROUTE_INPUT := 5_2_route
+$(BUILD)/5_3_eco.odb: export ROUTE_OUTPUT := 5_3_swap
+$(BUILD)/5_3_eco.odb: export HOLD_INPUT := 5_3_swap
+$(BUILD)/5_3_eco.odb: export HOLD_SPEF := 5_2_route
+$(BUILD)/5_3_eco.odb: export HOLD_OUTPUT := 5_3_eco
+$(BUILD)/5_3_eco.odb: export HOLD_FINAL := 1
 $(BUILD)/5_3_eco.odb: $(STAMPS)/route_eco
 	$(call run_stage,route_extract)
 	$(call run_stage,route_eco)
+	@echo "== hold swaps at $$(date +%T)"
+	$(OPENROAD) eco/hold_swaps.tcl 2>&1 | tee $(LOGS)/hold_swaps.log
 else
 
 # Start revision B from a copy of revision A's final database
@@ -193,7 +203,7 @@ $(BUILD)/5_2_eco.odb: $(STAMPS)/route_eco
 	openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/vtx_engine_b.tcl 2>&1 | tee $(LOGS)/eco.log
 
 # Revision B's incremental detailed route
-$(eval $(call stamp,b_route,$(BUILD)/5_2_eco.odb $(SETUP) eco/vtx_engine_b_route.tcl eco/vtx_engine_b_reroute.txt,$(TOOL_VERSIONS)))
+$(eval $(call stamp,b_route,$(BUILD)/5_2_eco.odb $(SETUP) eco/vtx_engine_b_route.tcl,$(TOOL_VERSIONS)))
 $(BUILD)/5_3_eco.odb: $(STAMPS)/b_route
 	@mkdir -p $(LOGS)
 	@echo "== revision B detailed route at $$(date +%T)"
@@ -203,7 +213,7 @@ $(BUILD)/5_3_eco.odb: $(STAMPS)/b_route
 # Revision A's route repair, by threshold swaps only, with B's constraints
 # and transition limit, and with registers and clock gates kept; then hold
 # repair by threshold swaps on the same wires.
-$(eval $(call stamp,b_repair,$(BUILD)/5_3_eco.odb $(SETUP) $(REPORT) flow/route_extract.tcl flow/route_eco.tcl flow/eco.tcl eco/hold_swaps.tcl $(FUNC_SDC) $(FLOW_SDC) $(REVISION_SDC),$(TOOL_VERSIONS)))
+$(eval $(call stamp,b_repair,$(BUILD)/5_3_eco.odb $(SETUP) $(REPORT) flow/route_extract.tcl flow/route_eco.tcl flow/eco.tcl flow/clock_balance.tcl eco/hold_swaps.tcl $(FUNC_SDC) $(FLOW_SDC) $(REVISION_SDC),$(TOOL_VERSIONS)))
 $(BUILD)/5_4_repair.odb: export ROUTE_INPUT := 5_3_eco
 $(BUILD)/5_4_repair.odb: export ROUTE_OUTPUT := 5_4_swap
 $(BUILD)/5_4_repair.odb: export ECO_SLEW_LIMIT := 100
@@ -236,11 +246,11 @@ $(eval $(call stamp,b_route2,$(BUILD)/5_5_round2.odb $(SETUP) eco/vtx_engine_b_r
 $(BUILD)/5_6_route2.odb: $(STAMPS)/b_route2
 	@mkdir -p $(LOGS)
 	@echo "== revision B round 2 detailed route at $$(date +%T)"
-	ROUTE_STAGE_INPUT=5_5_round2 ROUTE_STAGE_OUTPUT=5_6_route2 ROUTE_STAGE_REPORT=b_5_round2 ROUTE_STAGE_LIST=none \
+	ROUTE_STAGE_INPUT=5_5_round2 ROUTE_STAGE_OUTPUT=5_6_route2 ROUTE_STAGE_REPORT=b_5_round2 \
 	  openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/vtx_engine_b_route.tcl 2>&1 | tee $(LOGS)/round2_route.log
 
 # The second round's repair on its extracted routes, as b_repair
-$(eval $(call stamp,b_repair2,$(BUILD)/5_6_route2.odb $(SETUP) $(REPORT) flow/route_extract.tcl flow/route_eco.tcl flow/eco.tcl eco/hold_swaps.tcl $(FUNC_SDC) $(FLOW_SDC) $(REVISION_SDC),$(TOOL_VERSIONS)))
+$(eval $(call stamp,b_repair2,$(BUILD)/5_6_route2.odb $(SETUP) $(REPORT) flow/route_extract.tcl flow/route_eco.tcl flow/eco.tcl flow/clock_balance.tcl eco/hold_swaps.tcl $(FUNC_SDC) $(FLOW_SDC) $(REVISION_SDC),$(TOOL_VERSIONS)))
 $(BUILD)/5_7_repair.odb: export ROUTE_INPUT := 5_6_route2
 $(BUILD)/5_7_repair.odb: export ROUTE_OUTPUT := 5_7_swap
 $(BUILD)/5_7_repair.odb: export ECO_SLEW_LIMIT := 100
@@ -248,6 +258,7 @@ $(BUILD)/5_7_repair.odb: export ECO_KEEP_REGISTERS := 1
 $(BUILD)/5_7_repair.odb: export HOLD_INPUT := 5_7_swap
 $(BUILD)/5_7_repair.odb: export HOLD_SPEF := 5_6_route2
 $(BUILD)/5_7_repair.odb: export HOLD_OUTPUT := 5_7_repair
+$(BUILD)/5_7_repair.odb: export HOLD_FINAL := 1
 $(BUILD)/5_7_repair.odb: $(STAMPS)/b_repair2
 	@mkdir -p $(LOGS)
 	@echo "== revision B round 2 repair at $$(date +%T)"
@@ -400,11 +411,16 @@ slvt-share hold-area utilization: $(BUILD)/6_final.odb
 	@echo "== $@"
 	$(OPENROAD) scripts/$(subst -,_,$@).tcl 2>&1 | tee $(LOGS)/$@.log
 
+# Skew and insertion delay, then the arrival by branch and the skew on the
+# worst setup paths, on the same extraction
 clock-tree: $(BUILD)/6_final.odb
 	@mkdir -p $(LOGS)
 	@echo "== clock-tree at ss and ff"
-	CLOCK_CORNER=ss $(OPENROAD) scripts/clock_tree.tcl 2>&1 | tee $(LOGS)/clock_tree_ss.log
-	CLOCK_CORNER=ff $(OPENROAD) scripts/clock_tree.tcl 2>&1 | tee $(LOGS)/clock_tree_ff.log
+	for corner in ss ff; do \
+	  CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_tree.tcl 2>&1 | tee $(LOGS)/clock_tree_$$corner.log; \
+	  CLOCK_CORNER=$$corner CLOCK_SPEF=$(BUILD)/clock_tree_$$corner.spef $(OPENROAD) scripts/clock_branches.tcl \
+	    2>&1 | tee $(LOGS)/clock_branches_$$corner.log; \
+	done
 
 # The same checks on planted faults, which must fail
 slvt-share-bad: FAULT_LINE := ^FAIL  SLVT share
@@ -428,6 +444,11 @@ clock-tree-bad: $(A_BUILD)/3_place.odb
 	  echo "clock-tree passed a database without a clock tree"; exit 1; \
 	fi
 	grep -q "^FAIL .* its tree is missing" $(LOGS)/clock_tree_bad.log
+	if CHECK_DB=$(A_BUILD)/3_place.odb CLOCK_CORNER=ss $(OPENROAD) scripts/clock_branches.tcl \
+	    2>&1 | tee $(LOGS)/clock_branches_bad.log; then \
+	  echo "clock-branches passed a database without a clock tree"; exit 1; \
+	fi
+	grep -q "^FAIL .* so the tree is missing" $(LOGS)/clock_branches_bad.log
 	@echo "clock-tree failed on the placed database, as it must"
 
 # Revision B's starting point on revision A's final database

@@ -1,11 +1,15 @@
-# Revision B: hold repair by threshold voltage on the routed ECO
+# Hold repair by threshold voltage on a routed database
 
-# Runs after the b_repair stage's setup and slew swaps, on its database and
-# the extracted wires of the ECO's route. A cell on a failing hold path
+# Runs after the route repair's setup and slew swaps, on its database and
+# the extracted wires of the last route: in revision A after the route
+# repair, in revision B after each round's repair. After the last repair
+# (HOLD_FINAL set) it ends with an error naming the endpoints when setup,
+# hold or transition is still missed on the extracted wires, rather than let
+# a database that sign-off would fail go on to the GDS. A cell on a failing hold path
 # moves to its next slower threshold flavour (SLVT to LVT, LVT to RVT),
 # which keeps its place and its pins, so the routes stand. Registers, clock
 # gates, lockup latches, memories and the clock tree's cells keep their
-# masters, as revision B's rules ask.
+# masters, as revision B's rules ask and as revision A's tree needs.
 
 set flow_corners {slow fast}
 source flow/setup.tcl
@@ -16,11 +20,13 @@ open_stage $build/$::env(HOLD_INPUT).odb
 set ::clock_tree_built 1
 read_constraints constraints/vtx_engine_func.sdc
 read_constraints constraints/vtx_engine_flow.sdc
-read_constraints $::env(REVISION_SDC)
+if {[info exists ::env(REVISION_SDC)]} {
+  read_constraints $::env(REVISION_SDC)
+}
 foreach corner $flow_corners {
   read_spef -corner $corner $build/$::env(HOLD_SPEF).spef
 }
-report_stage b_2_hold_before
+report_stage $::env(HOLD_OUTPUT)_hold_before
 eco_record
 
 # Hold misses under this margin are repaired, in ps, for the difference
@@ -108,5 +114,19 @@ eco_report "hold swaps"
 if {[eco_unroute] != 0} {
   error "the hold swaps changed nets, which would need new routes"
 }
-report_stage b_2_hold_after
+report_stage $::env(HOLD_OUTPUT)_hold_after
+
+# Stop short of the next stage when anything is still missed
+set shortfalls [eco_shortfalls]
+foreach line $shortfalls {
+  puts "short: $line"
+}
+if {[info exists ::env(HOLD_FINAL)] && [llength $shortfalls]} {
+  write_db $build/$::env(HOLD_OUTPUT)_short.odb
+  puts "FAIL  the repair ends short on the extracted wires:"
+  foreach line $shortfalls {
+    puts "FAIL    $line"
+  }
+  error "[llength $shortfalls] shortfalls after the repair; the database is kept as $::env(HOLD_OUTPUT)_short.odb"
+}
 write_db $build/$::env(HOLD_OUTPUT).odb

@@ -4,18 +4,19 @@
 # global route, and routes the nets whose wires it took off. The second ECO
 # round (eco/vtx_engine_b_round2.tcl) routes its own database with the
 # same stage: ROUTE_STAGE_INPUT and ROUTE_STAGE_OUTPUT name the databases,
-# ROUTE_STAGE_REPORT the reports' prefix, and ROUTE_STAGE_LIST the list of
-# nets to route again from the start ('none' for no list).
+# and ROUTE_STAGE_REPORT the reports' prefix.
+# Which nets route again comes from this build's own route alone: the
+# changed nets, and after a pass the nets that the router's report names.
+# No list from an earlier build is read, since the nets of another build of
+# revision A have other names and other routes.
 source flow/setup.tcl
 set route_input 5_2_eco
 set route_output 5_3_eco
 set route_report b_1
-set route_list eco/vtx_engine_b_reroute.txt
 if {[info exists ::env(ROUTE_STAGE_INPUT)]} {
   set route_input $::env(ROUTE_STAGE_INPUT)
   set route_output $::env(ROUTE_STAGE_OUTPUT)
   set route_report $::env(ROUTE_STAGE_REPORT)
-  set route_list $::env(ROUTE_STAGE_LIST)
 }
 open_stage $build/$route_input.odb
 set_thread_count 8
@@ -36,60 +37,6 @@ if {![grt::have_routes]} {
 # wires, the neighbours' included, and the route runs again: once more for
 # 16 iterations, then once without a limit.
 set first_iterations 16
-
-# Route again, from the start, the nets that an earlier run left in violation
-# eco/vtx_engine_b_reroute.txt is written by this script's run b_3
-# (runs/b_3.rst): each line is 'net NAME' for a net that the router's report
-# named after the first pass, or 'cell NAME' for a cell at whose pin the
-# router stopped with DRT-1231, all of whose signal nets route again. A name
-# that this database lacks (after a route that came out otherwise) is
-# counted and left.
-proc reroute_listed {file_name} {
-  set block [ord::get_db_block]
-  set list_file [open $file_name]
-  set lines [split [read $list_file] "\n"]
-  close $list_file
-  set nets [dict create]
-  set missing 0
-  foreach line $lines {
-    set line [string trim $line]
-    if {$line eq "" || [string index $line 0] eq "#"} continue
-    if {![regexp {^(net|cell)\s+(\S+)$} $line -> kind name]} {
-      error "$file_name: unparsed line '$line'"
-    }
-    if {$kind eq "net"} {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        incr missing
-        continue
-      }
-      dict set nets $name $net
-      continue
-    }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      incr missing
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  set count 0
-  dict for {name net} $nets {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  puts "$file_name: $count listed nets route again, $missing names not in this database"
-}
-if {$route_list ne "none"} {
-  reroute_listed $route_list
-}
 
 # The nets that a router report names, by their database names
 # The report writes brackets escaped, as the database does, so each source is
@@ -115,6 +62,24 @@ proc route_violation_nets {file_name} {
 }
 
 set block [ord::get_db_block]
+
+# A round that changed nothing leaves every net routed: its database goes on
+# as it is, since a detailed route of the whole block takes over an hour
+# even with nothing to route.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "$unrouted nets to route"
+if {$unrouted == 0} {
+  puts "nothing to route: $route_input goes on as $route_output"
+  write_db $build/$route_output.odb
+  exit 0
+}
 set stopped_cells {}
 set cleanups 0
 set crashes 0
@@ -142,8 +107,8 @@ for {set attempt 1} {1} {incr attempt} {
     write_db $build/${route_output}_pass.odb
     if {$violations == 0} break
     if {$cleanups == 2} {
-      puts "detailed route: $violations violations remain after [expr {$cleanups + 1}] passes"
-      break
+      error "detailed route: $violations violations remain after [expr {$cleanups + 1}] passes\
+        (reports/${route_report}_route_drc.rpt; the routes are kept as ${route_output}_pass.odb)"
     }
     set nets [route_violation_nets $reports/${route_report}_route_drc.rpt]
     if {![llength $nets]} {
@@ -156,7 +121,7 @@ for {set attempt 1} {1} {incr attempt} {
     }
     incr cleanups
     file rename -force $reports/${route_report}_route_drc.rpt $reports/${route_report}_route_drc_pass$cleanups.rpt
-    # The list that a later run may take as eco/vtx_engine_b_reroute.txt
+    # The nets that route again, for the record
     set listed [open $reports/${route_report}_reroute_pass$cleanups.txt w]
     puts $listed "# Nets in violation after pass $cleanups of eco/vtx_engine_b_route.tcl, and the cells where it stopped"
     foreach cell $stopped_cells {

@@ -41,9 +41,14 @@ read_constraints constraints/vtx_engine_flow.sdc
 estimate_parasitics -placement
 report_branches "as built"
 
-# Hang the memories, then balance the branches
-# The memory drivers load the upper tree nets, so they go on first, and
-# their clocks are trimmed once the branches are balanced.
+# Hang the memories, then the clock gates from the register tree, then
+# balance the branches to the ungated registers
+# With every gate on the register tree, a path between two branches shares
+# the clock path down to the tap, and the timer gives the derate on that
+# part back. The memories are fed first, from the nets of the tree
+# builder's gate tree, whose taps are spread over the core and arrive early
+# enough; what is left of that tree without loads is then removed. The
+# memory clocks are trimmed once the branches are balanced.
 proc memory_target {} {
   set all {}
   dict for {branch values} [branch_arrivals] {
@@ -53,9 +58,18 @@ proc memory_target {} {
   puts [format "memory clock target: the core registers' mean less 25 ps, %.1f ps" $target]
   return $target
 }
-set memory_drivers [hang_memory_gates $memory_gates [memory_target]]
-balance_branches 30.0
+set ungated_target [mean [dict get [branch_arrivals] ungated]]
+set gates [detach_clock_gates]
+puts [format "memory clock target: the ungated registers' mean less 25 ps, %.1f ps" [expr {$ungated_target - 25.0}]]
+set memory_drivers [hang_memory_gates $memory_gates [expr {$ungated_target - 25.0}]]
+remove_dead_clock_buffers
+hang_clock_gates $gates $ungated_target
+estimate_parasitics -placement
+report_branches "with the gates on the register tree"
+balance_to_ungated 8.0
 trim_memory_clocks $memory_drivers [memory_target]
+# The memory trim moved some branches in a trial, so they are balanced again
+balance_to_ungated 8.0
 report_branches "balanced"
 
 # Read the constraints again with the tree in place

@@ -208,3 +208,72 @@ proc eco_setup_swaps {margin rounds} {
   }
   return $total
 }
+
+# Trim each gated branch to the ungated registers on the extracted wires
+# The tree was balanced on the placement estimate, and the routes move the
+# branches apart by up to about 25 ps. Each branch more than the tolerance
+# off the ungated registers' mean arrival has the cells that carry its
+# whole clock swapped one threshold flavour at a time: its tap buffers and,
+# where allowed, its clock gate, toward RVT when early and SLVT when late.
+# The swaps keep every cell's place and pins, so the routes stand. Needs
+# flow/clock_balance.tcl.
+proc eco_clock_trim {tolerance keep_gates} {
+  set block [ord::get_db_block]
+  set swaps 0
+  for {set round 1} {$round <= 6} {incr round} {
+    set changes 0
+    dict for {branch error} [branches_off $tolerance] {
+      set gate [$block findInst $branch]
+      set cells {}
+      if {!$keep_gates} {
+        lappend cells $gate
+      }
+      lappend cells {*}[lindex [gate_taps $gate] 0]
+      # One step of one cell: slower is SL to L to R, faster R to L to SL
+      set steps [expr {$error < 0 ? {SL L L R R R} : {R L L SL SL SL}}]
+      foreach inst $cells {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> base vt]} continue
+        set next [dict get $steps $vt]
+        if {$next eq $vt} continue
+        $inst swapMaster [[ord::get_db] findMaster $base$next]
+        puts [format "  %-46s %+6.1f ps: %s to %s" $branch $error [$inst getName] $base$next]
+        incr changes
+        break
+      }
+    }
+    incr swaps $changes
+    puts "clock trim round $round: $changes swaps"
+    if {!$changes} break
+  }
+  dict for {branch values} [branch_arrivals] {
+    puts [format "  %-46s %6.1f ps" $branch [mean $values]]
+  }
+  return $swaps
+}
+
+# What a repaired database still misses on the wires read
+# Returns a line for each setup or hold endpoint under zero slack (the first
+# 30 of each), and for each pin over its transition limit, with a count.
+proc eco_shortfalls {} {
+  set lines {}
+  foreach {check label} {max setup min hold} {
+    set paths [find_timing_paths -path_delay $check -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+    set names {}
+    foreach path $paths {
+      lappend names [list [get_full_name [get_property $path endpoint]] [expr {[get_property $path slack]}]]
+    }
+    foreach entry [lrange $names 0 29] {
+      lassign $entry name slack
+      lappend lines [format "%s %+.1f ps at %s" $label $slack $name]
+    }
+    if {[llength $names] > 30} {
+      lappend lines "$label: [expr {[llength $names] - 30}] more endpoints under zero"
+    }
+  }
+  set over [sta::max_slew_violation_count]
+  if {$over} {
+    lappend lines "transition: $over pins over their limit"
+  }
+  return $lines
+}

@@ -4,6 +4,7 @@ set flow_corners {slow fast}
 source flow/setup.tcl
 source flow/report.tcl
 source flow/eco.tcl
+source flow/clock_balance.tcl
 
 # Revision B runs this stage on the database of its own ECO, named with the
 # result in ROUTE_INPUT and ROUTE_OUTPUT, and with its constraints.
@@ -48,7 +49,18 @@ set routed_before [routed_nets]
 # incremental window, and inside it the router destroyed the wires of every
 # net on a resized cell (569 nets in the second pass). The swaps are made
 # here by odb, and the timer follows them on the extracted parasitics.
-eco_setup_swaps 5 6
+#
+# The margin of 12 ps covers the difference between this extraction and
+# sign-off's (under 2 ps in the passes so far) and leaves the flow's aim of
+# about 10 ps at sign-off.
+#
+# First each gated clock branch is trimmed to the ungated registers on the
+# extracted wires, by the threshold flavour of the cells that carry its
+# whole clock: the tree was balanced on the placement estimate, and the
+# routes moved the branches apart by up to 25 ps. Revision B keeps its clock
+# gates, so there only the tap buffers swap.
+eco_clock_trim 5.0 [info exists ::env(ECO_KEEP_REGISTERS)]
+eco_setup_swaps 12 8
 
 # Speed up slow nets by threshold voltage
 # The limit keeps 10 ps under the specification's 160 ps, for the difference

@@ -164,28 +164,18 @@ open_stage $database
 set block [ord::get_db_block]
 
 # Read the extracted parasitics, and stop on any name that the design lacks
-proc read_parasitics {spef} {
-  puts "reading $spef"
-  utl::teeStringBegin
-  read_spef $spef
-  set log [utl::teeStringEnd]
-  set unread [regexp -all -line {^\[WARNING STA-16\d\d\]} $log]
-  if {$unread} {
-    puts "FAIL  $unread lines of $spef name nets or pins that the design lacks"
-    exit 1
-  }
-}
+source scripts/check_database.tcl
 
 # Time the mode as sign-off does
 # Read the parasitics before the constraints and again after them. The port
 # budgets take their reference register from clock arrivals that need the
 # parasitics, and a load set after the parasitics counts only once they are
 # read again.
-read_parasitics $spef
+read_checked_spef $spef
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 read_constraints constraints/vtx_engine_$mode.sdc
-read_parasitics $spef
+read_checked_spef $spef
 
 # Count revision A's standard cells
 # Taps, fill, decap and memories are left out, as in the other layout checks.

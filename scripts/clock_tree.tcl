@@ -1,20 +1,13 @@
 # Clock skew and insertion delay
 
-set corner ss
-if {[info exists ::env(CLOCK_CORNER)]} {
-  set corner $::env(CLOCK_CORNER)
-}
+source scripts/check_database.tcl
+set corner [check_corner]
 set corner_names {ss slow ff fast}
-if {![dict exists $corner_names $corner]} {
-  puts "FAIL  corner $corner is not one of [dict keys $corner_names]"
-  exit 1
-}
 
 # Read one corner's libraries
 # A session holds one corner, so that no latency mixes the slow and fast views.
 set flow_corners [list [dict get $corner_names $corner]]
 source flow/setup.tcl
-source scripts/check_database.tcl
 set block [open_check_database " at $corner"]
 
 # Time the functional mode with propagated clocks
@@ -22,32 +15,7 @@ set ::clock_tree_built 1
 read_constraints constraints/vtx_engine_func.sdc
 
 # Extract a routed database, estimate a placed one
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    incr routed
-  }
-}
-if {$routed} {
-  puts "extracting $routed routed nets"
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  set spef $build/clock_tree_$corner.spef
-  write_spef $spef
-
-  # Stop on any name of the parasitics that the design lacks
-  utl::teeStringBegin
-  read_spef $spef
-  set log [utl::teeStringEnd]
-  set unread [regexp -all -line {^\[WARNING STA-16\d\d\]} $log]
-  if {$unread} {
-    puts "FAIL  $unread lines of $spef name nets or pins that the design lacks"
-    exit 1
-  }
-} else {
-  puts "no routed nets, so wires are estimated from placement"
-  estimate_parasitics -placement
-}
+check_wires $block $build/clock_tree_$corner.spef
 
 # Find the registers of a clock by its tree
 # Buffers, inverters and clock gates pass the clock on. Every other input
