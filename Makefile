@@ -57,7 +57,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   scan-shift scan-shift-bad reset-sim reset-sim-bad views own-checks signoff signoff-revision \
   slvt-share hold-area utilization clock-tree slvt-share-bad hold-area-bad \
   utilization-bad clock-tree-bad b-start b-start-ss b-start-tt b-start-ff compare-db compare-db-bad check-views check-views-bad reset-sim-netlist reset-sim-netlist-bad scan-capture scan-capture-bad ci-flow check-flow check-floorplan \
-  check-floorplan-bad model-check bench early image ci clean FORCE
+  check-floorplan-bad model-check bench early image ci clean alt-a alt-b FORCE
 
 all: place check-floorplan
 
@@ -562,6 +562,27 @@ signoff-revision: $(BUILD)/6_final.gds views
 # (flow/release.sh gives the order)
 signoff:
 	flow/release.sh
+
+# A second build of revision A, and revision B's ECO on it
+# Revision A is built again from the same inputs in a folder of its own,
+# with its detailed route at another thread count, which gives another
+# legal route; every stage before it is the same. Revision B's ECO then
+# runs on that database at the pinned thread count. Each is signed off
+# with the same configuration, pointed at its folders, and its figures are
+# not recorded.
+ALT_A_BUILD := build/vtx_engine_alt
+ALT_B_BUILD := build/vtx_engine_b_alt
+ALT_ROUTE_THREADS ?= 12
+alt-a:
+	$(MAKE) --no-print-directory REVISION=a BUILD=$(ALT_A_BUILD) ROUTE_THREADS=$(ALT_ROUTE_THREADS) \
+	  $(ALT_A_BUILD)/6_final.gds views
+	signoff run signoff/vtx_engine.toml -j 8 -D a_build=$(ALT_A_BUILD) --out build/signoff/vtx_engine_alt
+
+alt-b:
+	$(MAKE) --no-print-directory REVISION=b A_BUILD=$(ALT_A_BUILD) BUILD=$(ALT_B_BUILD) \
+	  $(ALT_B_BUILD)/6_final.gds views
+	signoff run signoff/vtx_engine_b.toml -j 8 -D a_build=$(ALT_A_BUILD) -D b_build=$(ALT_B_BUILD) \
+	  --out build/signoff/vtx_engine_b_alt
 
 # Scan shift through every chain on the final netlist
 scan-shift: $(BUILD)/6_final.odb

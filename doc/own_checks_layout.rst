@@ -55,6 +55,12 @@ without a built tree.
      - reported only
      - ``clock_CLOCK_GROUP_CORNER_skew_ps``, ``_insertion_mean_ps`` and
        ``_insertion_max_ps``
+   * - ``scripts/clock_branches.tcl``
+     - Arrival of ``core_clk`` by branch, and the skew between launch and
+       capture on the 100 worst setup paths, at one corner
+     - reported only
+     - ``clock_branches_CORNER_skew_against_mean_ps``, ``_max_ps``,
+       ``_paths_skewed_against``
 
 Standard cells are every instance except memories, taps, fill and decap.
 Tie cells count as standard cells.
@@ -105,6 +111,31 @@ reaches no pin, when a pin has no arrival, when any pin is reached
 through no buffer, which means the tree has not been built, or when the
 extracted parasitics name a net or pin that the design lacks.
 
+Arrival by branch
+~~~~~~~~~~~~~~~~~
+
+``make clock-tree`` runs ``scripts/clock_branches.tcl`` after the skew
+script at each corner, on the parasitics that it extracted
+(``CLOCK_SPEF``; the script extracts for itself when none is named). The
+functional mode is timed as sign-off times it, with the test inputs held
+by case analysis, and revision B adds its own constraints
+(``REVISION_SDC``). The script sorts every register clock pin of
+``core_clk`` into a branch: the registers of each clock gate, the ungated
+registers and the memories. For each branch it prints the pin count, the
+minimum, mean and maximum late arrival, the mean's offset from the
+ungated registers' mean, and the net that the branch's gate hangs from.
+
+It then takes the worst setup paths between two core registers
+(``CLOCK_PATHS``, 100 unless set) and prints for each the launch register's
+late clock arrival, the capture register's early one, the pessimism that
+clock reconvergence gives back and the skew against the path: launch less
+capture less that credit. The credit is the late less the early arrival at
+the last clock driver that both clock paths share, which is zero when they
+part at the clock port. The paths are summed by pair of branches. The
+script fails when a register clock pin is reached through no buffer, when
+a pin has no arrival, when no setup path runs between two core registers,
+or when the parasitics name a net or pin that the design lacks.
+
 Seeing a check fail
 ~~~~~~~~~~~~~~~~~~~
 
@@ -116,8 +147,8 @@ session before they measure it, and must then fail:
   names, an eighth of the standard-cell area.
 - ``utilization.tcl`` removes every standard cell.
 
-The clock script fails on the placed database ``3_place.odb``, which has no
-clock tree. ``make slvt-share-bad``, ``hold-area-bad``, ``utilization-bad``
+Both clock scripts fail on the placed database ``3_place.odb``, which has
+no clock tree. ``make slvt-share-bad``, ``hold-area-bad``, ``utilization-bad``
 and ``clock-tree-bad`` run these cases and fail when a script passes one.
 
 Hand-off views
