@@ -296,9 +296,13 @@ unset_dont_touch $held
 # under 100 ps). Registers, latches and clock gates stay barred. Inside the
 # global router's incremental window a removed buffer stopped the run with
 # GRT-0703, so buffers are not removed here.
-repair_timing -setup -setup_margin 5 -skip_buffer_removal
+# The margin covers what this round's own route then takes: with 5 ps, a
+# build of release 1.0 on another machine read -10.8 ps on the extracted
+# wires of the new routes where the estimate had read +5 ps, so 15 ps are
+# kept here, and hold repair keeps the same.
+repair_timing -setup -setup_margin 15 -skip_buffer_removal
 unset_dont_use [get_lib_cells {HB*}]
-repair_timing -hold -hold_margin 5 -setup_margin 5
+repair_timing -hold -hold_margin 5 -setup_margin 15
 report_stage b_1_repaired
 
 # Legalize the changes and take the wires off their nets

@@ -215,14 +215,26 @@ proc eco_setup_swaps {margin rounds} {
 # off the ungated registers' mean arrival has the cells that carry its
 # whole clock swapped one threshold flavour at a time: its tap buffers and,
 # where allowed, its clock gate, toward RVT when early and SLVT when late.
-# The swaps keep every cell's place and pins, so the routes stand. Needs
+# A step that takes the worst hold slack under the hold margin, or lower
+# where it was under already, is undone and the branch is left. On release
+# 1.0's revision A, whose gates have no taps, trimming by the gates alone
+# took hold at FF from +3.5 ps to +0.6 ps before this guard. The swaps keep
+# every cell's place and pins, so the routes stand. Needs
 # flow/clock_balance.tcl.
-proc eco_clock_trim {tolerance keep_gates} {
+proc eco_worst_hold {} {
+  set paths [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  return [expr {[get_property [lindex $paths 0] slack]}]
+}
+
+proc eco_clock_trim {tolerance keep_gates hold_margin} {
   set block [ord::get_db_block]
   set swaps 0
+  set left {}
+  set hold [eco_worst_hold]
   for {set round 1} {$round <= 6} {incr round} {
     set changes 0
     dict for {branch error} [branches_off $tolerance] {
+      if {$branch in $left} continue
       set gate [$block findInst $branch]
       set cells {}
       if {!$keep_gates} {
@@ -237,8 +249,16 @@ proc eco_clock_trim {tolerance keep_gates} {
         set next [dict get $steps $vt]
         if {$next eq $vt} continue
         $inst swapMaster [[ord::get_db] findMaster $base$next]
-        puts [format "  %-46s %+6.1f ps: %s to %s" $branch $error [$inst getName] $base$next]
-        incr changes
+        set new_hold [eco_worst_hold]
+        if {$new_hold < $hold_margin && $new_hold < $hold} {
+          $inst swapMaster [[ord::get_db] findMaster $master]
+          puts [format "  %-46s %+6.1f ps: %s to %s undone, hold %.1f ps" $branch $error [$inst getName] $base$next $new_hold]
+          lappend left $branch
+        } else {
+          puts [format "  %-46s %+6.1f ps: %s to %s, hold %.1f ps" $branch $error [$inst getName] $base$next $new_hold]
+          set hold $new_hold
+          incr changes
+        }
         break
       }
     }
@@ -276,4 +296,81 @@ proc eco_shortfalls {} {
     lappend lines "transition: $over pins over their limit"
   }
   return $lines
+}
+
+# Move gated branches later for the setup endpoints left short
+# After the swaps, an endpoint whose path has no cell left to speed up may
+# still gain from a later capture clock. The gated branches that capture
+# such endpoints are each slowed by one threshold step of one cell that
+# carries their whole clock (a tap buffer, or the gate where allowed). A
+# step stands when the worst setup slack does not fall, the shortfall under
+# the margin shrinks and hold stays over its margin, or does not fall where
+# it was under it already; else it is undone. Needs flow/clock_balance.tcl.
+proc eco_setup_state {margin} {
+  set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin]
+  set worst 1e9
+  set short 0.0
+  set endpoints {}
+  foreach path $paths {
+    set slack [expr {[get_property $path slack]}]
+    set worst [expr {min($worst, $slack)}]
+    set short [expr {$short + $margin - $slack}]
+    lappend endpoints [get_full_name [get_property $path endpoint]]
+  }
+  return [list $worst $short [eco_worst_hold] $endpoints]
+}
+
+proc eco_skew_repair {margin hold_margin keep_gates} {
+  set block [ord::get_db_block]
+  set moves 0
+  for {set round 1} {$round <= 4} {incr round} {
+    lassign [eco_setup_state $margin] worst short hold endpoints
+    set branches {}
+    foreach endpoint $endpoints {
+      set slash [string last / $endpoint]
+      set inst [$block findInst [regsub -all {([][])} [string range $endpoint 0 [expr {$slash - 1}]] {\\\1}]]
+      if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} continue
+      set branch [lindex [clock_branch [$inst findITerm CLK]] 0]
+      if {$branch ne "ungated" && $branch ni $branches} {
+        lappend branches $branch
+      }
+    }
+    puts [format "skew round %d: %d endpoints under %s ps, worst %.1f ps, hold %.1f ps, %d gated branches capture them" \
+      $round [llength $endpoints] $margin $worst $hold [llength $branches]]
+    set changes 0
+    foreach branch $branches {
+      set gate [$block findInst $branch]
+      set cells [lindex [gate_taps $gate] 0]
+      if {!$keep_gates} {
+        set cells [linsert $cells 0 $gate]
+      }
+      set step ""
+      foreach inst $cells {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> base vt]} {
+          set step [list $inst $master $base[dict get {SL L L R} $vt]]
+          break
+        }
+      }
+      if {$step eq ""} continue
+      lassign $step inst old new
+      $inst swapMaster [[ord::get_db] findMaster $new]
+      lassign [eco_setup_state $margin] new_worst new_short new_hold
+      set hold_ok [expr {$new_hold >= $hold_margin || $new_hold >= $hold}]
+      if {$new_worst >= $worst && $new_short < $short && $hold_ok} {
+        puts [format "  %-46s %s to %s: worst %.1f ps, shortfall %.1f to %.1f ps, hold %.1f ps" \
+          $branch [$inst getName] $new $new_worst $short $new_short $new_hold]
+        set worst $new_worst
+        set short $new_short
+        set hold $new_hold
+        incr moves
+        incr changes
+      } else {
+        $inst swapMaster [[ord::get_db] findMaster $old]
+      }
+    }
+    if {!$changes} break
+  }
+  puts "$moves clock cells slowed for setup"
+  return $moves
 }

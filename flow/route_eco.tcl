@@ -59,7 +59,7 @@ set routed_before [routed_nets]
 # whole clock: the tree was balanced on the placement estimate, and the
 # routes moved the branches apart by up to 25 ps. Revision B keeps its clock
 # gates, so there only the tap buffers swap.
-eco_clock_trim 5.0 [info exists ::env(ECO_KEEP_REGISTERS)]
+eco_clock_trim 5.0 [info exists ::env(ECO_KEEP_REGISTERS)] 2.0
 eco_setup_swaps 12 8
 
 # Speed up slow nets by threshold voltage
@@ -87,17 +87,19 @@ if {[info exists ::env(ECO_KEEP_REGISTERS)]} {
   puts "$kept swaps of registers and clock gates undone, which revision B keeps"
 }
 
-# Undo the swaps on failing hold paths
+# Undo the swaps on hold paths under 2 ps
 # Setup repair does not guard hold, and a faster cell on a short path can
 # break it. Each round undoes every swap on the worst hold path of each
-# failing endpoint, until none fails.
+# endpoint under 2 ps, until none is. With the 12 ps setup margin, the
+# swaps took hold at FF from +3.9 ps to +0.6 ps on release 1.0's revision A
+# when only failing paths were undone.
 proc start_master_of {inst} {
   global eco_cell
   return [lindex $eco_cell([$inst getName]) 0]
 }
 for {set round 1} {$round <= 10} {incr round} {
   set reverted 0
-  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 2.0] {
     foreach point [get_property $path points] {
       set name [get_full_name [get_property $point pin]]
       set cell_name [regsub -all {([][])} [string range $name 0 [expr {[string last / $name] - 1}]] {\\\1}]
@@ -113,6 +115,11 @@ for {set round 1} {$round <= 10} {incr round} {
   puts "hold round $round: $reverted swaps undone"
   if {!$reverted} break
 }
+
+# Endpoints still under the margin with no cell left to swap: their capture
+# branches move later one threshold step at a time, each step judged on the
+# worst setup slack, the shortfall under the margin and hold.
+eco_skew_repair 12 2.0 [info exists ::env(ECO_KEEP_REGISTERS)]
 
 # Stop on any change that the routes do not cover
 eco_report "route ECO"
