@@ -298,14 +298,16 @@ proc eco_shortfalls {} {
   return $lines
 }
 
-# Move gated branches later for the setup endpoints left short
+# Move capture clocks later for the setup endpoints left short
 # After the swaps, an endpoint whose path has no cell left to speed up may
-# still gain from a later capture clock. The gated branches that capture
-# such endpoints are each slowed by one threshold step of one cell that
-# carries their whole clock (a tap buffer, or the gate where allowed). A
-# step stands when the worst setup slack does not fall, the shortfall under
-# the margin shrinks and hold stays over its margin, or does not fall where
-# it was under it already; else it is undone. Needs flow/clock_balance.tcl.
+# still gain from a later capture clock. For each such endpoint the cells
+# that carry its register's clock are tried, one threshold step slower at a
+# time: the whole gated branch first (a tap buffer, or the gate where
+# allowed), then the leaf buffer that drives the register and its
+# neighbours. A step stands when the worst setup slack does not fall, the
+# shortfall under the margin shrinks and hold stays over its margin, or does
+# not fall where it was under it already; else it is undone. Needs
+# flow/clock_balance.tcl.
 proc eco_setup_state {margin} {
   set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin]
   set worst 1e9
@@ -325,47 +327,57 @@ proc eco_skew_repair {margin hold_margin keep_gates} {
   set moves 0
   for {set round 1} {$round <= 4} {incr round} {
     lassign [eco_setup_state $margin] worst short hold endpoints
-    set branches {}
+    # The cells that carry each short endpoint's capture clock, nearest last
+    set candidates {}
     foreach endpoint $endpoints {
       set slash [string last / $endpoint]
       set inst [$block findInst [regsub -all {([][])} [string range $endpoint 0 [expr {$slash - 1}]] {\\\1}]]
       if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} continue
-      set branch [lindex [clock_branch [$inst findITerm CLK]] 0]
-      if {$branch ne "ungated" && $branch ni $branches} {
-        lappend branches $branch
+      set clock_pin [$inst findITerm CLK]
+      set branch [lindex [clock_branch $clock_pin] 0]
+      set cells {}
+      if {$branch ne "ungated"} {
+        set gate [$block findInst $branch]
+        if {!$keep_gates} {
+          lappend cells $gate
+        }
+        lappend cells {*}[lindex [gate_taps $gate] 0]
       }
+      set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
+      if {[regexp {^BUF} [[$leaf getMaster] getName]]} {
+        lappend cells $leaf
+      }
+      lappend candidates [list $endpoint $cells]
     }
-    puts [format "skew round %d: %d endpoints under %s ps, worst %.1f ps, hold %.1f ps, %d gated branches capture them" \
-      $round [llength $endpoints] $margin $worst $hold [llength $branches]]
+    if {![llength $endpoints]} {
+      puts [format "skew round %d: no endpoint under %s ps, hold %.1f ps" $round $margin $hold]
+      break
+    }
+    puts [format "skew round %d: %d endpoints under %s ps, worst %.1f ps, hold %.1f ps" \
+      $round [llength $endpoints] $margin $worst $hold]
     set changes 0
-    foreach branch $branches {
-      set gate [$block findInst $branch]
-      set cells [lindex [gate_taps $gate] 0]
-      if {!$keep_gates} {
-        set cells [linsert $cells 0 $gate]
-      }
-      set step ""
+    set tried {}
+    foreach entry $candidates {
+      lassign $entry endpoint cells
       foreach inst $cells {
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> base vt]} {
-          set step [list $inst $master $base[dict get {SL L L R} $vt]]
+        if {[$inst getName] in $tried} continue
+        lappend tried [$inst getName]
+        set old [[$inst getMaster] getName]
+        if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $old -> base vt]} continue
+        set new $base[dict get {SL L L R} $vt]
+        $inst swapMaster [[ord::get_db] findMaster $new]
+        lassign [eco_setup_state $margin] new_worst new_short new_hold
+        set hold_ok [expr {$new_hold >= $hold_margin || $new_hold >= $hold}]
+        if {$new_worst >= $worst && $new_short < $short && $hold_ok} {
+          puts [format "  %s: %s to %s, shortfall under the margin %.1f to %.1f ps, hold %.1f ps" \
+            $endpoint [$inst getName] $new $short $new_short $new_hold]
+          set worst $new_worst
+          set short $new_short
+          set hold $new_hold
+          incr moves
+          incr changes
           break
         }
-      }
-      if {$step eq ""} continue
-      lassign $step inst old new
-      $inst swapMaster [[ord::get_db] findMaster $new]
-      lassign [eco_setup_state $margin] new_worst new_short new_hold
-      set hold_ok [expr {$new_hold >= $hold_margin || $new_hold >= $hold}]
-      if {$new_worst >= $worst && $new_short < $short && $hold_ok} {
-        puts [format "  %-46s %s to %s: worst %.1f ps, shortfall %.1f to %.1f ps, hold %.1f ps" \
-          $branch [$inst getName] $new $new_worst $short $new_short $new_hold]
-        set worst $new_worst
-        set short $new_short
-        set hold $new_hold
-        incr moves
-        incr changes
-      } else {
         $inst swapMaster [[ord::get_db] findMaster $old]
       }
     }
