@@ -261,6 +261,33 @@ DRC as sign-off's router check found it.
      -
      - 0
      - 15,255 of standard cells, 112,715 cells
+   * - route_4
+     - 12189ac
+     - Clock tree stage
+     - -1.4
+     - -2.5
+     - 5.1
+     -
+     -
+     - 15,065 of standard cells, 110,674 cells
+   * - route_4
+     - 12189ac
+     - Global route and hold repair
+     - -57.6
+     - -3,636
+     - 9.9
+     - 0
+     -
+     - 15,104 of standard cells, 111,062 cells
+   * - route_4
+     - 1f2e32c
+     - Route repair, final database; sign-off (SIGNOFF PASS)
+     - +12.4
+     - 0
+     - 3.0
+     -
+     - 0
+     - 15,104 of standard cells, 111,062 cells
 
 Records
 -------
@@ -295,3 +322,6 @@ Records
   database, its route and its sign-off run (SIGNOFF PASS).
 - ``release_1.rst``: release 1.0, ``make signoff`` of both revisions in a
   clean checkout, its sign-off runs, own checks and release runs.
+- ``route_4.rst``: revision A's fourth pass, with the clock gates hung from
+  the register tree, the arrival-by-branch report before and after, the
+  route repair's clock steps and its sign-off run.
