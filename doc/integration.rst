@@ -26,6 +26,16 @@ transition 143.0 ps against 160 ps. Revision B: setup +4.2 ps at SS, hold
 database is the same, byte for byte, as the one of its second ECO round
 (*Runs*, ``b_4``).
 
+Since release 1.0, revision A has a new clock tree (*Runs*, ``route_4``):
+its clock gates hang from the register tree. Its fourth pass, at commit
+1f2e32c, gave SIGNOFF PASS with setup +12.4 ps at SS, hold +3.0 ps at FF
+and worst transition 150.0 ps; ``make views`` writes its views in the same
+place and under the same names. These are not a release: revision B has
+not been built and signed off on this revision A yet, and release 1.0's
+views stay the released ones until release 1.1 is recorded. A chip that
+takes revision A's views from a build after commit 1f2e32c should expect
+a core clock insertion about 36 ps longer at SS (393.7 ps on average).
+
 .. list-table::
    :header-rows: 1
    :widths: 15 25 30 30

@@ -223,3 +223,48 @@ between two gated branches of the solver (``normal`` into ``solve``,
 +37.0 ps over 10 paths) and from the ungated registers into the solver
 (+47.0 ps), where the clock paths part after the trunk's first delay
 buffer. The picture is ``runs/route_4.png`` (``make layout-image``).
+
+Own checks
+----------
+
+``make own-checks`` on the same database, beside the sign-off run. Every
+check passed, and each failed on its bad input as it must (the clock-tree
+case now runs both clock scripts on the placed database):
+
+.. code-block:: text
+
+   FIGURE scan_chains 8 lengths 1229..1230 pass
+   FIGURE scan_capture_races 45 worst_ff_ps -99.4 worst_ss_ps -151.0 simulated 2 apart_wrong 0 pass
+   FIGURE reset_unknown_outputs 0
+   FIGURE reset_netlist_unknown_outputs 0
+   FIGURE slvt_share_pct 15.94
+   FIGURE hold_area_pct 1.43
+   FIGURE utilization_pct 58.65
+   FIGURE clock_core_clk_registers_ss_skew_ps 67.1
+   FIGURE clock_branches_ss_skew_against_mean_ps 25.5
+   FIGURE clock_branches_ff_skew_against_mean_ps 15.4
+   check-views: PASS
+
+Revision B's starting point
+---------------------------
+
+``make b-start`` on this database (``doc/own_checks_layout.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - This pass
+   * - Hold endpoints under B's 10 ps uncertainty
+     - 7, worst -2.0 ps at FF (func); none at SS
+   * - Nets over 110 ps
+     - 331 at SS (278 mended by a resize, 53 need a buffer), 1 at TT and FF
+   * - Estimate of cells added and moved
+     - 60 added, 278 moved: 0.30% of A's standard cells (limit 4%)
+
+Revision B's build on this database was started after the sign-off run.
+Its first ECO round added 1,390 cells, resized 246 and moved 106, and
+repaired setup to +14.2 ps at SS on the placement estimate; its detailed
+route had not ended when this record was written, so revision B is not
+signed off on this revision A.
