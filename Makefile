@@ -225,7 +225,9 @@ $(BUILD)/5_4_repair.odb: $(STAMPS)/b_repair
 	$(call run_stage,route_extract)
 	$(call run_stage,route_eco)
 	@echo "== hold swaps at $$(date +%T)"
-	$(OPENROAD) eco/hold_swaps.tcl 2>&1 | tee $(LOGS)/hold_swaps.log
+	# Not the last repair, so round 2 mends what it leaves: the last repair's
+	# HOLD_FINAL reaches this stage as a prerequisite's and is taken off.
+	env -u HOLD_FINAL $(OPENROAD) eco/hold_swaps.tcl 2>&1 | tee $(LOGS)/hold_swaps.log
 
 # Revision B's second ECO round, on the first round's repaired database
 # Its own extraction, then the changes to their incremental global route.
