@@ -265,6 +265,16 @@ Revision B's starting point
 
 Revision B's build on this database was started after the sign-off run.
 Its first ECO round added 1,390 cells, resized 246 and moved 106, and
-repaired setup to +14.2 ps at SS on the placement estimate; its detailed
-route had not ended when this record was written, so revision B is not
+repaired setup to +14.2 ps at SS on the placement estimate. Its detailed
+route (13:21 to 14:46) ended clean in one pass. On the extracted wires the
+first repair began at -6.6 ps (a build of release 1.0 on another machine
+had read -10.8 ps there) and ended at +0.3 ps at SS: 50 swaps to SLVT, and
+two leaf buffers of the solver's branch moved to RVT for
+``solver.c11[13]`` and ``solver.c11[15]``, the endpoints that failed that
+other build. Hold at FF stood at -0.6 ps on the scan input of
+``vertex_x_2[1]`` (three endpoints under 2 ps with no cell to slow that
+keeps 20 ps of setup) and 14 pins were over 110 ps, which round 2 is there
+to mend. The build then stopped at that repair: the last repair's setting
+that ends a build short had reached it as a prerequisite's (fixed in
+commit 6dc7d54). The build went on from that repair; revision B is not
 signed off on this revision A.
