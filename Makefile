@@ -57,7 +57,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   scan-shift scan-shift-bad reset-sim reset-sim-bad views own-checks signoff signoff-revision \
   slvt-share hold-area utilization clock-tree slvt-share-bad hold-area-bad \
   utilization-bad clock-tree-bad b-start b-start-ss b-start-tt b-start-ff compare-db compare-db-bad check-views check-views-bad reset-sim-netlist reset-sim-netlist-bad scan-capture scan-capture-bad ci-flow check-flow check-floorplan \
-  check-floorplan-bad model-check bench early image ci clean alt-a alt-b FORCE
+  check-floorplan-bad model-check b-rounds-check b-rounds-check-bad bench early image ci clean alt-a alt-b FORCE
 
 all: place check-floorplan
 
@@ -72,7 +72,7 @@ ci-flow: check-flow
 ci:
 	@mkdir -p $(LOGS)
 	@date +"ci: model-check at %T"
-	$(MAKE) --no-print-directory model-check
+	$(MAKE) --no-print-directory model-check b-rounds-check b-rounds-check-bad
 	@date +"ci: bench and flow at %T"
 	status=0; \
 	$(MAKE) --no-print-directory bench > $(LOGS)/ci_bench.log 2>&1 & bench=$$!; \
@@ -229,49 +229,77 @@ $(BUILD)/5_4_repair.odb: $(STAMPS)/b_repair
 	# HOLD_FINAL reaches this stage as a prerequisite's and is taken off.
 	env -u HOLD_FINAL $(OPENROAD) eco/hold_swaps.tcl 2>&1 | tee $(LOGS)/hold_swaps.log
 
-# Revision B's second ECO round, on the first round's repaired database
-# Its own extraction, then the changes to their incremental global route.
-$(eval $(call stamp,b_extract2,$(BUILD)/5_4_repair.odb $(SETUP) flow/route_extract.tcl,$(TOOL_VERSIONS)))
-$(BUILD)/5_4_repair.spef: $(STAMPS)/b_extract2
+# Revision B's later ECO rounds
+# Each round k from 2 on runs on the last repaired database: its own
+# extraction, the round ECO (eco/vtx_engine_b_round2.tcl) to its
+# incremental global route, the detailed route by the first round's route
+# stage, and the repair as b_repair. Settings go on each command line, so
+# that none reaches a prerequisite's recipe. The round ECO writes its
+# reports under round 2's names: a later round's are filed under its own,
+# and round 2's are put back. The last round's hold swaps run with
+# HOLD_FINAL set, so that it stops with the endpoints named when it ends
+# short. eco/b_rounds.sh decides whether a round runs at all.
+B_ROUNDS ?= 3
+define b_round
+$(eval $(call stamp,b_extract$(1),$(BUILD)/$(2).odb $(SETUP) flow/route_extract.tcl,$(TOOL_VERSIONS)))
+$(BUILD)/$(2).spef: $(STAMPS)/b_extract$(1)
 	@mkdir -p $(LOGS)
-	@echo "== extraction of 5_4_repair at $$(date +%T)"
-	ROUTE_INPUT=5_4_repair $(OPENROAD) flow/route_extract.tcl 2>&1 | tee $(LOGS)/round2_extract.log
+	@echo "== extraction of $(2) at $$$$(date +%T)"
+	ROUTE_INPUT=$(2) $(OPENROAD) flow/route_extract.tcl 2>&1 | tee $(LOGS)/round$(1)_extract.log
 
-$(eval $(call stamp,b_round2,$(BUILD)/5_4_repair.odb $(BUILD)/5_4_repair.spef $(SETUP) $(REPORT) eco/vtx_engine_b_round2.tcl flow/eco.tcl $(FUNC_SDC) $(FLOW_SDC) $(REVISION_SDC),$(TOOL_VERSIONS)))
-$(BUILD)/5_5_round2.odb: $(STAMPS)/b_round2
-	@mkdir -p $(LOGS)
-	@echo "== revision B ECO round 2 at $$(date +%T)"
-	openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/vtx_engine_b_round2.tcl 2>&1 | tee $(LOGS)/round2.log
+$(eval $(call stamp,b_round$(1),$(BUILD)/$(2).odb $(BUILD)/$(2).spef $(SETUP) $(REPORT) eco/vtx_engine_b_round2.tcl flow/eco.tcl $(FUNC_SDC) $(FLOW_SDC) $(REVISION_SDC),$(TOOL_VERSIONS)))
+$(BUILD)/5_5_round$(1).odb: $(STAMPS)/b_round$(1)
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "== revision B ECO round $(1) at $$$$(date +%T)"
+	$(if $(filter-out 2,$(1)),rm -rf $(REPORTS)/round2_kept; mkdir $(REPORTS)/round2_kept; \
+	  find $(REPORTS) -maxdepth 1 -name 'b_5_round2_*' -exec mv -t $(REPORTS)/round2_kept {} +)
+	ROUND2_INPUT=$(2) ROUND2_OUTPUT=5_5_round$(1) \
+	  openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/vtx_engine_b_round2.tcl 2>&1 | tee $(LOGS)/round$(1).log
+	$(if $(filter-out 2,$(1)),for f in $(REPORTS)/b_5_round2_*; do mv $$$$f $$$${f/b_5_round2_/b_5_round$(1)_}; done; \
+	  mv $(REPORTS)/round2_kept/* $(REPORTS)/; rmdir $(REPORTS)/round2_kept)
 
-# The second round's detailed route, by the first round's route stage
-$(eval $(call stamp,b_route2,$(BUILD)/5_5_round2.odb $(SETUP) eco/vtx_engine_b_route.tcl,$(TOOL_VERSIONS)))
-$(BUILD)/5_6_route2.odb: $(STAMPS)/b_route2
+$(eval $(call stamp,b_route$(1),$(BUILD)/5_5_round$(1).odb $(SETUP) eco/vtx_engine_b_route.tcl,$(TOOL_VERSIONS)))
+$(BUILD)/5_6_route$(1).odb: $(STAMPS)/b_route$(1)
 	@mkdir -p $(LOGS)
-	@echo "== revision B round 2 detailed route at $$(date +%T)"
-	ROUTE_STAGE_INPUT=5_5_round2 ROUTE_STAGE_OUTPUT=5_6_route2 ROUTE_STAGE_REPORT=b_5_round2 \
-	  openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/vtx_engine_b_route.tcl 2>&1 | tee $(LOGS)/round2_route.log
+	@echo "== revision B round $(1) detailed route at $$$$(date +%T)"
+	ROUTE_STAGE_INPUT=5_5_round$(1) ROUTE_STAGE_OUTPUT=5_6_route$(1) ROUTE_STAGE_REPORT=b_5_round$(1) \
+	  openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/vtx_engine_b_route.tcl 2>&1 | tee $(LOGS)/round$(1)_route.log
 
-# The second round's repair on its extracted routes, as b_repair
-$(eval $(call stamp,b_repair2,$(BUILD)/5_6_route2.odb $(SETUP) $(REPORT) flow/route_extract.tcl flow/route_eco.tcl flow/eco.tcl flow/clock_balance.tcl eco/hold_swaps.tcl $(FUNC_SDC) $(FLOW_SDC) $(REVISION_SDC),$(TOOL_VERSIONS)))
-$(BUILD)/5_7_repair.odb: export ROUTE_INPUT := 5_6_route2
-$(BUILD)/5_7_repair.odb: export ROUTE_OUTPUT := 5_7_swap
-$(BUILD)/5_7_repair.odb: export ECO_SLEW_LIMIT := 100
-$(BUILD)/5_7_repair.odb: export ECO_KEEP_REGISTERS := 1
-$(BUILD)/5_7_repair.odb: export HOLD_INPUT := 5_7_swap
-$(BUILD)/5_7_repair.odb: export HOLD_SPEF := 5_6_route2
-$(BUILD)/5_7_repair.odb: export HOLD_OUTPUT := 5_7_repair
-$(BUILD)/5_7_repair.odb: export HOLD_FINAL := 1
-$(BUILD)/5_7_repair.odb: $(STAMPS)/b_repair2
+$(eval $(call stamp,b_repair$(1),$(BUILD)/5_6_route$(1).odb $(SETUP) $(REPORT) flow/route_extract.tcl flow/route_eco.tcl flow/eco.tcl flow/clock_balance.tcl eco/hold_swaps.tcl $(FUNC_SDC) $(FLOW_SDC) $(REVISION_SDC),$(TOOL_VERSIONS)))
+$(BUILD)/5_7_repair$(1).odb: $(STAMPS)/b_repair$(1)
 	@mkdir -p $(LOGS)
-	@echo "== revision B round 2 repair at $$(date +%T)"
-	$(OPENROAD) flow/route_extract.tcl 2>&1 | tee $(LOGS)/round2_repair_extract.log
-	$(OPENROAD) flow/route_eco.tcl 2>&1 | tee $(LOGS)/round2_repair.log
-	$(OPENROAD) eco/hold_swaps.tcl 2>&1 | tee $(LOGS)/round2_hold_swaps.log
+	@echo "== revision B round $(1) repair at $$$$(date +%T)"
+	ROUTE_INPUT=5_6_route$(1) $(OPENROAD) flow/route_extract.tcl 2>&1 | tee $(LOGS)/round$(1)_repair_extract.log
+	ROUTE_INPUT=5_6_route$(1) ROUTE_OUTPUT=5_7_swap$(1) ECO_SLEW_LIMIT=100 ECO_KEEP_REGISTERS=1 \
+	  $(OPENROAD) flow/route_eco.tcl 2>&1 | tee $(LOGS)/round$(1)_repair.log
+	env -u HOLD_FINAL HOLD_INPUT=5_7_swap$(1) HOLD_SPEF=5_6_route$(1) HOLD_OUTPUT=5_7_repair$(1) \
+	  $(if $(filter $(B_ROUNDS),$(1)),HOLD_FINAL=1) \
+	  $(OPENROAD) eco/hold_swaps.tcl 2>&1 | tee $(LOGS)/round$(1)_hold_swaps.log
+
+$(call b_status,5_7_repair$(1),5_6_route$(1))
+endef
+
+# What a repaired database still misses, on the wires of its last route
+define b_status
+$(eval $(call stamp,$(1)_status,$(BUILD)/$(1).odb $(BUILD)/$(2).spef $(SETUP) eco/b_round_status.tcl flow/eco.tcl $(FUNC_SDC) $(FLOW_SDC) $(REVISION_SDC),$(TOOL_VERSIONS)))
+$(BUILD)/$(1).status: $(STAMPS)/$(1)_status
+	@mkdir -p $(LOGS)
+	@echo "== status of $(1) at $$$$(date +%T)"
+	STATUS_INPUT=$(1) STATUS_SPEF=$(2) $(OPENROAD) eco/b_round_status.tcl 2>&1 | tee $(LOGS)/$(1)_status.log
+	test -s $$@
+endef
+
+$(eval $(call b_status,5_4_repair,5_3_eco))
+$(foreach k,$(shell seq 2 $(B_ROUNDS)),$(eval $(call b_round,$(k),$(if $(filter 2,$(k)),5_4_repair,5_7_repair$(shell expr $(k) - 1)))))
+
+# The rounds, until one is met or gains nothing
+$(BUILD)/5_8_closed.odb: $(BUILD)/5_4_repair.odb FORCE
+	B_ROUNDS_MAKE="$(MAKE) --no-print-directory" eco/b_rounds.sh $(BUILD) $(B_ROUNDS)
 endif
 
 # Row fill, on the last repaired database
 ifeq ($(REVISION),b)
-FILL_INPUT := 5_7_repair
+FILL_INPUT := 5_8_closed
 else
 FILL_INPUT := 5_3_eco
 endif
@@ -341,6 +369,18 @@ image: $(REPORTS)/3_place.png
 model-check:
 	@echo "== model-check"
 	python3 model/gen_cases.py --check
+
+# Revision B's round driver on written statuses, and on a driver that
+# ignores them, which must fail
+b-rounds-check:
+	@echo "== b-rounds-check"
+	tests/b_rounds_test.sh
+
+b-rounds-check-bad:
+	@echo "== b-rounds-check on a driver that ignores the statuses"
+	if B_ROUNDS_DRIVER=tests/cases/b_rounds/bad_driver.sh tests/b_rounds_test.sh; then \
+	  echo "FAIL  the check passed a driver that ignores the statuses"; exit 1; \
+	else echo "pass  the check failed on a driver that ignores the statuses"; fi
 
 # Bench and mutants on the RTL
 bench:
