@@ -17,6 +17,13 @@
 #   15 um away that the wire's resistance reaches late.
 # Every cell on those nets is SLVT already, so the swap repair of the
 # b_repair stage cannot mend them. Each needs a buffer placed on the wire.
+# On the fourth pass of revision A, the first round's repair left a third
+# kind: hold at FF 0.6 ps short on a scan input, whose path is one
+# register's output straight into the next register's SI pin, with no cell
+# between them that the hold swaps may slow. Such an endpoint gets a delay
+# buffer on its own pin.
+# The same script serves every later round (eco/b_rounds.sh): ROUND2_INPUT
+# and ROUND2_OUTPUT name its databases.
 
 set flow_corners {slow fast}
 source flow/setup.tcl
@@ -182,6 +189,40 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_
   }
 }
 
+# Find the hold endpoints with no cell to slow
+# An endpoint under this margin at either corner, on the extracted wires,
+# gets a delay buffer on its own pin, when the pin keeps enough setup slack
+# for the buffer's delay. The margin is over the hold swaps' 2 ps, for the
+# difference between this extraction and sign-off's and the new wire to
+# the buffer. Endpoints that the swaps can mend are mended here all the
+# same: the buffer costs no route of another net, and the swaps touch
+# nothing that the routes carry.
+set hold_select 3.0
+set hold_setup_guard 60.0
+# The paths' names and slacks are taken first: a later timing query leaves
+# the path objects invalid.
+set hold_found {}
+foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $hold_select] {
+  lappend hold_found [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+set hold_pins {}
+foreach entry $hold_found {
+  lassign $entry name hold_slack
+  set pin [sta::find_pin $name]
+  if {[string first / $name] < 0} {
+    puts "hold endpoint $name left: a port, whose budget the constraints give"
+    continue
+  }
+  set setup [get_property $pin slack_max]
+  if {$setup < $hold_setup_guard} {
+    puts [format "hold endpoint %s: %.1f ps, left: %.1f ps of setup slack" $name $hold_slack $setup]
+    continue
+  }
+  puts [format "hold endpoint %s: %.1f ps, setup slack %.1f ps" $name $hold_slack $setup]
+  lappend hold_pins $name
+}
+puts "[llength $hold_pins] hold endpoints under $hold_select ps to delay"
+
 # Take the estimate's view of the same paths before the changes
 # The changed nets have no extracted wires until they are routed, so the
 # changes are judged on the placement estimate, against the same estimate
@@ -216,6 +257,27 @@ foreach entry $slow_nets {
     [get_full_name $buffer] $x $y]
 }
 puts "$buffered slow nets buffered"
+
+# Delay each hold endpoint by a buffer on its own pin, beside its register
+set hold_buffer HB1xp67_ASAP7_75t_R
+set delayed 0
+foreach name $hold_pins {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    error "no timing pin $name"
+  }
+  set slash [string last / $name]
+  set inst [$block findInst [db_name [string range $name 0 [expr {$slash - 1}]]]]
+  if {$inst eq "NULL"} {
+    error "no cell for hold endpoint $name"
+  }
+  lassign [location_um $inst] x y
+  set buffer [insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] -location [list $x $y] \
+    -buffer_name eco2_hold -net_name eco2_hold_net]
+  incr delayed
+  puts [format "hold endpoint %s: behind %s at (%.1f, %.1f)" $name [get_full_name $buffer] $x $y]
+}
+puts "$delayed hold endpoints delayed"
 
 # Shorten each repeater run to one strong buffer by its driver
 # The run's first buffer becomes a BUFx12f and moves next to the driver;
@@ -315,5 +377,8 @@ report_stage b_5_round2_estimate_after
 foreach entry $runs {
   lassign $entry endpoint
   puts [format "estimate after: %s %.1f ps" $endpoint [get_property [get_pins $endpoint] slack_max]]
+}
+foreach name $hold_pins {
+  puts [format "estimate after: %s hold %.1f ps" $name [get_property [get_pins $name] slack_min]]
 }
 write_db $build/$output.odb
