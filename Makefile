@@ -93,12 +93,18 @@ $(STAMPS)/$(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-# Run one OpenROAD stage script, with its log
+# Run one OpenROAD stage script, with its log; a third argument goes before
+# the command
 define run_stage
 @mkdir -p $(LOGS)
 @echo "== $(1) at $$(date +%T)"
-openroad -no_init -no_splash -threads $(or $(2),$(THREADS)) -exit flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
+$(3) openroad -no_init -no_splash -threads $(or $(2),$(THREADS)) -exit flow/$(1).tcl 2>&1 | tee $(LOGS)/$(1).log
 endef
+
+# A detailed route of the whole block takes about 32 GB, so the routes of
+# all builds under build/ (both revisions and their second builds) take
+# one lock and run one at a time.
+ROUTE_LOCK := flock build/.route.lock
 
 # Synthesis
 # The flat netlist is the design. A second run keeps every module, only to
@@ -167,7 +173,7 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/global_route
 
 $(eval $(call stamp,detailed_route,$(BUILD)/5_1_grt.odb $(SETUP) flow/detailed_route.tcl,$(TOOL_VERSIONS)))
 $(BUILD)/5_2_route.odb: $(STAMPS)/detailed_route
-	$(call run_stage,detailed_route,$(ROUTE_THREADS))
+	$(call run_stage,detailed_route,$(ROUTE_THREADS),$(ROUTE_LOCK))
 
 # Repair on the extracted routes
 # Extraction runs in a session of its own, because it drops the router's
@@ -207,7 +213,7 @@ $(eval $(call stamp,b_route,$(BUILD)/5_2_eco.odb $(SETUP) eco/vtx_engine_b_route
 $(BUILD)/5_3_eco.odb: $(STAMPS)/b_route
 	@mkdir -p $(LOGS)
 	@echo "== revision B detailed route at $$(date +%T)"
-	openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/vtx_engine_b_route.tcl 2>&1 | tee $(LOGS)/eco_route.log
+	$(ROUTE_LOCK) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/vtx_engine_b_route.tcl 2>&1 | tee $(LOGS)/eco_route.log
 
 # Revision B's repair on its extracted routes
 # Revision A's route repair, by threshold swaps only, with B's constraints
@@ -263,7 +269,7 @@ $(BUILD)/5_6_route$(1).odb: $(STAMPS)/b_route$(1)
 	@mkdir -p $(LOGS)
 	@echo "== revision B round $(1) detailed route at $$$$(date +%T)"
 	ROUTE_STAGE_INPUT=5_5_round$(1) ROUTE_STAGE_OUTPUT=5_6_route$(1) ROUTE_STAGE_REPORT=b_5_round$(1) \
-	  openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/vtx_engine_b_route.tcl 2>&1 | tee $(LOGS)/round$(1)_route.log
+	  $(ROUTE_LOCK) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/vtx_engine_b_route.tcl 2>&1 | tee $(LOGS)/round$(1)_route.log
 
 $(eval $(call stamp,b_repair$(1),$(BUILD)/5_6_route$(1).odb $(SETUP) $(REPORT) flow/route_extract.tcl flow/route_eco.tcl flow/eco.tcl flow/clock_balance.tcl eco/hold_swaps.tcl $(FUNC_SDC) $(FLOW_SDC) $(REVISION_SDC),$(TOOL_VERSIONS)))
 $(BUILD)/5_7_repair$(1).odb: $(STAMPS)/b_repair$(1)
