@@ -327,3 +327,50 @@ compares revision A with it, and fails when the comparison passes.
 
    make compare-db COMPARE_B_DB=path/to/revision_b.odb
    make compare-db-bad
+
+ECO rounds
+~~~~~~~~~~
+
+Revision B's ECO runs in rounds. Round 1 is ``eco/vtx_engine_b.tcl``, its
+detailed route and its repair on the extracted wires; each later round is
+``eco/vtx_engine_b_round2.tcl`` on the last repaired database (slow nets
+buffered, repeater runs shortened, hold endpoints that no cell can mend
+delayed by a buffer on their pin), its detailed route and its repair.
+``eco/b_rounds.sh`` decides from one status file for each repaired
+database, written by ``eco/b_round_status.tcl`` on the wires of its last
+route at both corners with B's constraints:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Line
+     - Meaning
+   * - ``setup_worst``, ``setup_endpoints``, ``setup_tns``
+     - Worst setup slack, and the count and sum of the negative slacks (ps)
+   * - ``hold_worst``, ``hold_endpoints``, ``hold_tns``
+     - The same for hold
+   * - ``transition_pins``
+     - Pins over their transition limit
+   * - ``met``
+     - 1 when nothing is missed, as the last repair judges it
+   * - ``short:``
+     - One line for each shortfall, with its endpoint
+
+A met database goes on to the row fill as ``5_8_closed.odb``. A short one
+starts the next round, unless the round that made it gained nothing over
+the one before: fewer transition pins, or the same number with more than
+0.05 ps less negative slack in all, and neither figure worse. The count is
+bounded by ``B_ROUNDS`` (3 unless set); the last round's hold swaps stop
+the build with the endpoints named when it ends short. Each round's stages
+keep their own stamps.
+
+``make b-rounds-check`` (in ``make ci``) runs ``tests/b_rounds_test.sh``:
+the driver on written status files (``tests/cases/b_rounds/``), with a
+stand-in for make. It must close on round 1 or round 2's database when
+that is met, stop when a round gains nothing, when the rounds run out and
+when the last round's repair stops, and refuse a status that lacks a
+figure, holds one it cannot read, says met with a shortfall named, or
+short with none. ``make b-rounds-check-bad`` runs the same cases on a
+driver that closes on round 1 whatever the statuses say, and fails when
+the check passes it.
