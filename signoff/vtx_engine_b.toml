@@ -26,9 +26,17 @@ sdc = ["constraints/vtx_engine_shift.sdc", "constraints/vtx_engine_b.sdc"]
 # Revision B may resize, add hold and slew buffers and move their neighbours,
 # so the netlist and placement change. Ports, logic, the clock tree's cells
 # and sinks, the pins and the outline stay as revision A left them.
+# The specification lets revision B resize clock buffers: the route repair
+# moves a branch's arrival by the threshold flavour of its buffers. Those
+# buffers (the tree's, named clkbuf_*) are left out of clock_tree, which
+# counts a new master as a change; make REVISION=b compare-db checks that
+# each of them keeps its place, its function and its connections, and that
+# no clock net gains or loses a pin.
 [frozen]
 start = "$b_build/0_start.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+except = ["clkbuf_*"]
+reason = "revision B may resize clock buffers; compare-db holds their places, functions and connections"
 
 [[goal]]
 figure = "eco_share"
