@@ -288,6 +288,33 @@ DRC as sign-off's router check found it.
      -
      - 0
      - 15,104 of standard cells, 111,062 cells
+   * - route_5 (alt)
+     - 34d3eb6
+     - Second build of A: clock tree stage
+     - +1.4
+     - 0
+     - 5.7
+     -
+     -
+     - 15,069 of standard cells, 110,713 cells
+   * - route_5 (alt)
+     - 34d3eb6
+     - Global route and hold repair
+     - -57.4
+     - -2,823
+     - 10.0
+     - 0
+     -
+     - 15,107 of standard cells, 111,101 cells
+   * - route_5 (alt)
+     - 048178b
+     - Detailed route on 12 threads, route repair; sign-off (SIGNOFF PASS)
+     - +12.2
+     - 0
+     - 4.0
+     -
+     - 0
+     - 15,107 of standard cells, 111,101 cells
 
 Records
 -------
@@ -325,3 +352,8 @@ Records
 - ``route_4.rst``: revision A's fourth pass, with the clock gates hung from
   the register tree, the arrival-by-branch report before and after, the
   route repair's clock steps and its sign-off run.
+- ``route_5.rst``: the second build of revision A (``make alt-a``), with
+  its detailed route on 12 threads, which stages agree with the fourth
+  pass byte for byte, and its sign-off run (SIGNOFF PASS).
+- ``b_5.rst``: revision B on the fourth pass of A, its rounds under the
+  round driver, and its sign-off runs.
