@@ -30,11 +30,22 @@ Since release 1.0, revision A has a new clock tree (*Runs*, ``route_4``):
 its clock gates hang from the register tree. Its fourth pass, at commit
 1f2e32c, gave SIGNOFF PASS with setup +12.4 ps at SS, hold +3.0 ps at FF
 and worst transition 150.0 ps; ``make views`` writes its views in the same
-place and under the same names. These are not a release: revision B has
-not been built and signed off on this revision A yet, and release 1.0's
-views stay the released ones until release 1.1 is recorded. A chip that
-takes revision A's views from a build after commit 1f2e32c should expect
-a core clock insertion about 36 ps longer at SS (393.7 ps on average).
+place and under the same names. Revision B built on that revision A
+(*Runs*, ``b_5``) closed in its second ECO round with setup +0.3 ps at SS
+and hold +3.8 ps at FF, and gave SIGNOFF PASS at commit 048178b. These
+are not a release: revision
+B's ECO has not been run on a second build of revision A, and release
+1.0's views stay the released ones until release 1.1 is recorded. A chip
+that takes revision A's views from a build after commit 1f2e32c should
+expect a core clock insertion about 36 ps longer at SS (393.7 ps on
+average).
+
+Two builds of revision A from the same commit do not give the same
+database: the detailed placement step mirrors a few cells differently from
+run to run (three cells in the second build, *Runs*, ``route_5``), and
+every stage after it differs from there on. Both builds signed off, with
+setup at SS within 0.2 ps of each other (+12.4 ps and +12.2 ps). Every
+stage before detailed placement repeats byte for byte.
 
 .. list-table::
    :header-rows: 1

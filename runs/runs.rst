@@ -315,6 +315,24 @@ DRC as sign-off's router check found it.
      -
      - 0
      - 15,107 of standard cells, 111,101 cells
+   * - b_5
+     - 55c5e11
+     - Revision B on route_4: round 1 repair (status)
+     - +0.3
+     - 0
+     - -0.6
+     -
+     - 0
+     -
+   * - b_5
+     - 048178b
+     - Round 2, closed; sign-off (SIGNOFF PASS)
+     - +0.3
+     - 0
+     - 3.8
+     -
+     - 0
+     - 15,228 of standard cells, 112,463 cells
 
 Records
 -------
