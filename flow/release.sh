@@ -10,7 +10,7 @@
 #   2. revision B to GDS and the views (ECO rounds and their detailed
 #      routes), beside revision A's own checks;
 #   3. revision B's sign-off run, then revision A's, beside revision B's
-#      own checks.
+#      own checks, under the route lock.
 # Each job writes its log to build/release/; the jobs that run in the
 # foreground print it too. The script fails when any job fails, and says
 # which one; a job whose input failed is not started and counts as failed.
@@ -74,6 +74,14 @@ job b_build make_b build/vtx_engine_b/6_final.gds views || b_built=0
 finish_background
 
 # 3. The sign-off runs one after the other, beside B's own checks
+# This step holds the route lock of the Makefile (build/.route.lock) from
+# its start to its end, so that the detailed route of another build under
+# build/ (a second build of either revision) never runs beside it; a route
+# that holds the lock when this step is reached is waited for.
+exec 9> build/.route.lock
+echo "== release: waiting for the route lock at $(stamp)"
+flock 9
+echo "== release: route lock taken at $(stamp)"
 if [ "$b_built" = 1 ]; then
   background b_own_checks make_b own-checks
   job b_signoff signoff run signoff/vtx_engine_b.toml -j 8 --record
@@ -84,6 +92,9 @@ else
   failed+=(b_signoff b_own_checks)
   job a_signoff signoff run signoff/vtx_engine.toml -j 8 --record
 fi
+
+flock -u 9
+exec 9>&-
 
 if [ ${#failed[@]} -gt 0 ]; then
   echo "== release: FAILED: ${failed[*]}"
