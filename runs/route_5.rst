@@ -136,3 +136,9 @@ The worst setup path at SS is not the fourth pass's
 (``ingest.convert.term_5[0][165]``): it lies in the solver, launched and
 captured in its own branch. The own checks were not run on this build, and
 revision B's ECO has not been run on it yet (``make alt-b``).
+
+.. image:: route_5.png
+   :width: 600
+
+``runs/route_5.png`` is ``make REVISION=a BUILD=build/vtx_engine_alt
+layout-image`` of this build's final database.
