@@ -209,11 +209,11 @@ $(BUILD)/5_2_eco.odb: $(STAMPS)/route_eco
 	openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/vtx_engine_b.tcl 2>&1 | tee $(LOGS)/eco.log
 
 # Revision B's incremental detailed route
-$(eval $(call stamp,b_route,$(BUILD)/5_2_eco.odb $(SETUP) eco/vtx_engine_b_route.tcl,$(TOOL_VERSIONS)))
+$(eval $(call stamp,b_route,$(BUILD)/5_2_eco.odb $(SETUP) eco/vtx_engine_b_route.tcl eco/b_route.sh,$(TOOL_VERSIONS)))
 $(BUILD)/5_3_eco.odb: $(STAMPS)/b_route
 	@mkdir -p $(LOGS)
 	@echo "== revision B detailed route at $$(date +%T)"
-	$(ROUTE_LOCK) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/vtx_engine_b_route.tcl 2>&1 | tee $(LOGS)/eco_route.log
+	$(ROUTE_LOCK) eco/b_route.sh $(ROUTE_THREADS) 2>&1 | tee $(LOGS)/eco_route.log
 
 # Revision B's repair on its extracted routes
 # Revision A's route repair, by threshold swaps only, with B's constraints
@@ -264,12 +264,12 @@ $(BUILD)/5_5_round$(1).odb: $(STAMPS)/b_round$(1)
 	$(if $(filter-out 2,$(1)),for f in $(REPORTS)/b_5_round2_*; do mv $$$$f $$$${f/b_5_round2_/b_5_round$(1)_}; done; \
 	  mv $(REPORTS)/round2_kept/* $(REPORTS)/; rmdir $(REPORTS)/round2_kept)
 
-$(eval $(call stamp,b_route$(1),$(BUILD)/5_5_round$(1).odb $(SETUP) eco/vtx_engine_b_route.tcl,$(TOOL_VERSIONS)))
+$(eval $(call stamp,b_route$(1),$(BUILD)/5_5_round$(1).odb $(SETUP) eco/vtx_engine_b_route.tcl eco/b_route.sh,$(TOOL_VERSIONS)))
 $(BUILD)/5_6_route$(1).odb: $(STAMPS)/b_route$(1)
 	@mkdir -p $(LOGS)
 	@echo "== revision B round $(1) detailed route at $$$$(date +%T)"
 	ROUTE_STAGE_INPUT=5_5_round$(1) ROUTE_STAGE_OUTPUT=5_6_route$(1) ROUTE_STAGE_REPORT=b_5_round$(1) \
-	  $(ROUTE_LOCK) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit eco/vtx_engine_b_route.tcl 2>&1 | tee $(LOGS)/round$(1)_route.log
+	  $(ROUTE_LOCK) eco/b_route.sh $(ROUTE_THREADS) 2>&1 | tee $(LOGS)/round$(1)_route.log
 
 $(eval $(call stamp,b_repair$(1),$(BUILD)/5_6_route$(1).odb $(SETUP) $(REPORT) flow/route_extract.tcl flow/route_eco.tcl flow/eco.tcl flow/clock_balance.tcl eco/hold_swaps.tcl $(FUNC_SDC) $(FLOW_SDC) $(REVISION_SDC),$(TOOL_VERSIONS)))
 $(BUILD)/5_7_repair$(1).odb: $(STAMPS)/b_repair$(1)
