@@ -17,35 +17,35 @@ transition limit at every corner, against 5 ps and 160 ps in revision A.
 Both revisions name their module, macro and Liberty cell ``vtx_engine``,
 so one chip netlist holds one revision.
 
-Status of the views: release 1.0 (*Runs*, ``release_1``). Both
-revisions' views come from the databases of the release build, ``make
-signoff`` at commit 8809b69, on which ``signoff`` gave SIGNOFF PASS for
-both. Revision A: setup +4.2 ps at SS, hold +3.9 ps at FF, worst
-transition 143.0 ps against 160 ps. Revision B: setup +4.2 ps at SS, hold
-+2.4 ps at FF, worst transition 104.3 ps against 110 ps. Revision B's
-database is the same, byte for byte, as the one of its second ECO round
-(*Runs*, ``b_4``).
+Status of the views: release 1.1 (*Runs*, ``release_2``), at commit
+1e7de07. Both revisions' views come from the databases on which ``make
+signoff`` at that commit gave SIGNOFF PASS for both: revision A's fourth
+pass (*Runs*, ``route_4``) and revision B built on it (*Runs*, ``b_5``).
+Revision A: setup +12.4 ps at SS, hold +3.0 ps at FF, worst transition
+150.0 ps against 160 ps. Revision B: setup +0.29 ps at SS, hold +3.8 ps
+at FF, worst transition 103.6 ps against 110 ps. The release bars
+(``signoff run --release``) have not yet been run on them.
 
-Since release 1.0, revision A has a new clock tree (*Runs*, ``route_4``):
-its clock gates hang from the register tree. Its fourth pass, at commit
-1f2e32c, gave SIGNOFF PASS with setup +12.4 ps at SS, hold +3.0 ps at FF
-and worst transition 150.0 ps; ``make views`` writes its views in the same
-place and under the same names. Revision B built on that revision A
-(*Runs*, ``b_5``) closed in its second ECO round with setup +0.3 ps at SS
-and hold +3.8 ps at FF, and gave SIGNOFF PASS at commit 048178b. These
-are not a release: revision
-B's ECO has not been run on a second build of revision A, and release
-1.0's views stay the released ones until release 1.1 is recorded. A chip
-that takes revision A's views from a build after commit 1f2e32c should
-expect a core clock insertion about 36 ps longer at SS (393.7 ps on
-average).
+Changes from release 1.0 that a chip sees: revision A's clock gates hang
+from the register tree, so the core clock's insertion at SS is about
+36 ps longer (393.7 ps on average against 357.8 ps), and the Liberty
+views carry it. Ports, pins, outline, names and function are unchanged.
 
-Two builds of revision A from the same commit do not give the same
-database: the detailed placement step mirrors a few cells differently from
-run to run (three cells in the second build, *Runs*, ``route_5``), and
-every stage after it differs from there on. Both builds signed off, with
-setup at SS within 0.2 ps of each other (+12.4 ps and +12.2 ps). Every
-stage before detailed placement repeats byte for byte.
+How far two builds agree. On this machine at the pinned thread counts:
+
+- Revision B's ECO from one database of A repeats byte for byte: release
+  1.0's run rebuilt B and every database had the same SHA-256 as before
+  (*Runs*, ``release_1``).
+- Two builds of revision A from the same commit agree byte for byte up to
+  scan stitching. The detailed placement step mirrors a few cells
+  differently from run to run (three cells in the second build, *Runs*,
+  ``route_5``), and every stage after it differs. Both builds signed off,
+  with setup at SS of +12.4 ps and +12.2 ps.
+- Across machines of the same kind, a build of release 1.0's commit gave
+  revision A the stage figures of an earlier build exactly, but revision B
+  on it missed setup by 5.9 ps in sign-off (*Runs*, ``route_4``); release
+  1.1's round driver is meant for that case, and its run on a second build
+  of A is not finished (*Runs*, ``b_6``).
 
 .. list-table::
    :header-rows: 1

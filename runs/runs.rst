@@ -333,6 +333,26 @@ DRC as sign-off's router check found it.
      -
      - 0
      - 15,228 of standard cells, 112,463 cells
+   * - release_2
+     - 1e7de07
+     - Release 1.1: ``make signoff``, both revisions up to date;
+       SIGNOFF PASS for both
+     - +12.4 (A), +0.29 (B)
+     - 0
+     - 3.0 (A), 3.8 (B)
+     -
+     - 0
+     - A 111,062 cells, B 112,463 cells
+   * - b_6 (alt)
+     - e45e2f6
+     - Revision B on route_5: ECO; first detailed route stopped, not
+       converging
+     - +13.0 (estimate)
+     - 0
+     - 5.0 (estimate)
+     -
+     - 6,919 when stopped
+     - 112,462 cells
 
 Records
 -------
@@ -375,3 +395,9 @@ Records
   pass byte for byte, and its sign-off run (SIGNOFF PASS).
 - ``b_5.rst``: revision B on the fourth pass of A, its rounds under the
   round driver, and its sign-off runs.
+- ``release_2.rst``: release 1.1, ``make signoff`` at commit 1e7de07 with
+  both revisions up to date, why B's own checks failed in it, their run
+  again, and the release runs.
+- ``b_6.rst``: revision B's ECO on the second build of A, its first
+  detailed route that stopped three times in one process, and the change
+  to one process for each attempt.

@@ -1,0 +1,107 @@
+Revision B on the second build of revision A
+============================================
+
+Revision B's ECO on the final database of revision A's second build
+(``runs/route_5.rst``, ``build/vtx_engine_alt``), in
+``build/vtx_engine_b_alt``, by ``make alt-b`` on this machine (15 cores,
+47 GB). Timing is the stages' own report, with B's 10 ps of hold
+uncertainty and 110 ps transition limit. Detailed routing runs on 8
+threads, the rest on 4.
+
+The ECO
+-------
+
+``eco/vtx_engine_b.tcl`` at commit e45e2f6, 22:24 to 22:35 on 25 December:
+
+.. code-block:: text
+
+   A's final database, B's limits (extracted wires):
+   slow  setup WNS     12.2 TNS        0.0  hold WNS      3.0 TNS        0.0
+   fast  setup WNS    238.2 TNS        0.0  hold WNS     -1.0 TNS       -3.1
+   698 nets with a load over 100.0 ps on the extracted wires
+   82 hold endpoints under 4.0 ps, 82 delay cells inserted
+   after the ECO, placement estimate:
+   slow  setup WNS     13.0 TNS        0.0  hold WNS     14.4 TNS        0.0
+   fast  setup WNS    216.3 TNS        0.0  hold WNS      5.0 TNS        0.0
+   revision B ECO: 1361 cells added, 238 resized, 108 moved, of 116213
+   2515 nets to route again
+
+These are within a few cells of the ECO on the fourth pass of A
+(``runs/b_5.rst``: 1,390 added, 246 resized, 106 moved).
+
+First detailed route: stopped
+-----------------------------
+
+The route began at 22:35 with 2,543 nets to route. Three times the router
+stopped with DRT-1231 ("Pin ... does not have access point") on the scan
+enable pin of a register, and the route stage, as it then was, took the
+wires off that cell's nets and began again in the same OpenROAD process:
+
+.. code-block:: text
+
+   attempt 1: stopped at 40% of iteration 0, 2,387 violations so far,
+              solver.multiplier[2].unit.carry[28]/SE
+   attempt 2: began at 2,387 violations; stopped at 70% of iteration 0,
+              6,356 violations so far, solver.c22[12]/SE
+   attempt 3: began at 6,356 violations
+              iteration 0: 12,811 violations     29 min 7 s
+              iteration 1:  6,919 violations     24 min 26 s
+              iteration 2: stopped at 70%, lane[7].chi2_lane.record[18]/SE
+   attempt 4: began at 6,841 violations
+
+Each attempt in the same process began from the count of violations at
+which the stopped one ended, and attempt 3's first iteration ended with
+about twice as many as the first route of the ECO on the fourth pass of A
+(6,696, then 545 after its second iteration). So the router that an error
+stops keeps what it had found, and an attempt begun again in the same
+process does not start clean. ``runs/b_3.rst`` fits the same reading: 454
+violations stood unchanged after such a restart there. The source of the
+router was not read on this point; the counts above are what the log
+shows. The run was not converging and was
+stopped at 00:58, 2 hours 23 minutes into the route, during attempt 4.
+
+The first stop is on a changed net: the scan enable of
+``solver.multiplier[2].unit.carry[28]`` is ``split_net_464``, a net that
+the ECO split, and its new buffer abuts the register's left edge. The
+other two scan enable nets kept their wires from A. The router raises
+DRT-1231 when none of a pin's access points lies inside the box that a
+worker routes, so where it stops depends on how the workers cut the die
+around the pin, not only on the pin.
+
+Commit 16cfd8d runs each attempt of the route stage in a new process
+(``eco/b_route.sh``): an attempt that stops writes its database as
+``*_retry.odb`` and a line in ``reports/*_route_attempts.txt``, and the next
+process opens that database. The bounds stay as they were: three stops,
+then the stage fails; a pass that ends with violations gives its nets to
+the next pass, twice at most.
+
+Second detailed route: one process for each attempt
+---------------------------------------------------
+
+``make alt-b`` at commit 16cfd8d began the route again from the ECO's
+database at 02:16 (the ECO's stamp was unchanged, so the ECO did not run
+again). The first two attempts stopped at the same pins as before, each
+in a new process:
+
+.. code-block:: text
+
+   == detailed route attempt 1 at 02:16:12
+   detailed route attempt 1 on 5_2_eco: 2543 nets to route
+       Completing 30% with 2387 violations.
+   [ERROR DRT-1231] Pin solver.multiplier\[2\].unit.carry\[28\]$_DFF_P_/SE does not have access point
+   == detailed route attempt 2 at 02:39:18
+   detailed route attempt 2 on 5_3_eco_retry: 2547 nets to route
+       Completing 10% with 0 violations.
+       Completing 30% with 2337 violations.
+       Completing 60% with 3969 violations.
+   [ERROR DRT-1231] Pin solver.c22\[12\]$_DFF_P_/SE does not have access point
+   == detailed route attempt 3 at 03:04:35
+   detailed route attempt 3 on 5_3_eco_retry: 2552 nets to route
+
+So the stops are where the pins are, not an effect of the restarts: both
+pins stopped the router again, in the same order. The new process begins
+each attempt at zero violations (attempt 2 had 3,969 at 60% of its first
+iteration, where the same attempt in one process had 6,356, of which
+2,387 were the stopped attempt's). Attempt 3 was routing when this record
+was written; its outcome, the repair and the rounds after it belong to
+the next record. The stage allows three stops; a fourth fails it.
