@@ -57,7 +57,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   scan-shift scan-shift-bad reset-sim reset-sim-bad views own-checks signoff signoff-revision \
   slvt-share hold-area utilization clock-tree slvt-share-bad hold-area-bad \
   utilization-bad clock-tree-bad b-start b-start-ss b-start-tt b-start-ff compare-db compare-db-bad check-views check-views-bad reset-sim-netlist reset-sim-netlist-bad scan-capture scan-capture-bad ci-flow check-flow check-floorplan \
-  check-floorplan-bad model-check b-rounds-check b-rounds-check-bad bench early image ci clean alt-a alt-b FORCE
+  check-floorplan-bad model-check b-rounds-check b-rounds-check-bad checkout-guard-check checkout-guard-check-bad bench early image ci clean alt-a alt-b FORCE
 
 all: place check-floorplan
 
@@ -72,7 +72,8 @@ ci-flow: check-flow
 ci:
 	@mkdir -p $(LOGS)
 	@date +"ci: model-check at %T"
-	$(MAKE) --no-print-directory model-check b-rounds-check b-rounds-check-bad
+	$(MAKE) --no-print-directory model-check b-rounds-check b-rounds-check-bad \
+	  checkout-guard-check checkout-guard-check-bad
 	@date +"ci: bench and flow at %T"
 	status=0; \
 	$(MAKE) --no-print-directory bench > $(LOGS)/ci_bench.log 2>&1 & bench=$$!; \
@@ -387,6 +388,18 @@ b-rounds-check-bad:
 	if B_ROUNDS_DRIVER=tests/cases/b_rounds/bad_driver.sh tests/b_rounds_test.sh; then \
 	  echo "FAIL  the check passed a driver that ignores the statuses"; exit 1; \
 	else echo "pass  the check failed on a driver that ignores the statuses"; fi
+
+# The release run's checkout guard in a scratch repository, and a guard
+# that ignores the checkout, which must fail
+checkout-guard-check:
+	@echo "== checkout-guard-check"
+	tests/checkout_guard_test.sh
+
+checkout-guard-check-bad:
+	@echo "== checkout-guard-check on a guard that ignores the checkout"
+	if CHECKOUT_GUARD=tests/cases/checkout_guard/bad_guard.sh tests/checkout_guard_test.sh; then \
+	  echo "FAIL  the check passed a guard that ignores the checkout"; exit 1; \
+	else echo "pass  the check failed on a guard that ignores the checkout"; fi
 
 # Bench and mutants on the RTL
 bench:

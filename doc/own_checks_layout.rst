@@ -374,3 +374,33 @@ figure, holds one it cannot read, says met with a shortfall named, or
 short with none. ``make b-rounds-check-bad`` runs the same cases on a
 driver that closes on round 1 whatever the statuses say, and fails when
 the check passes it.
+
+Each round's detailed route (``eco/b_route.sh``) runs every attempt of
+``eco/vtx_engine_b_route.tcl`` in a new OpenROAD process. An attempt that
+the router stops with DRT-1231, or that ends with violations, writes its
+database as ``*_retry.odb`` and a line in ``reports/*_route_attempts.txt``
+(``crash PIN CELL`` or ``cleanup N``), and exits 3; the next attempt opens
+that database and reads the file to know how many stops and passes went
+before. Three stops, or violations after the third pass, fail the stage. A
+later attempt that finds the file missing, empty or holding a line it
+cannot read fails.
+
+Release run guard
+~~~~~~~~~~~~~~~~~
+
+``flow/release.sh`` (``make signoff``) takes a digest of its checkout at
+the start (``flow/checkout_guard.sh``: the commit, the status of every
+file that git sees, every change against the commit and every untracked
+file, but not ``runs/signoff.csv``, which the sign-off runs write) and
+compares it after each job. A change fails the run, with the job after
+which it was seen.
+
+``make checkout-guard-check`` (in ``make ci``) runs
+``tests/checkout_guard_test.sh`` in a scratch repository: the digest must
+stay the same when nothing changes, when only ``runs/signoff.csv`` changes
+and when the checkout returns to its first commit, must change when a
+tracked file is edited, a file is added or edited, or a commit is made,
+and the guard must fail outside a git checkout.
+``make checkout-guard-check-bad`` runs the same cases on a guard that
+prints one digest whatever the checkout holds, and fails when the check
+passes it.

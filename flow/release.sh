@@ -14,6 +14,11 @@
 # Each job writes its log to build/release/; the jobs that run in the
 # foreground print it too. The script fails when any job fails, and says
 # which one; a job whose input failed is not started and counts as failed.
+# The checkout must stay as it was when the run began: after each job the
+# script compares its state (flow/checkout_guard.sh: the commit, and every
+# change and untracked file but runs/signoff.csv, which the sign-off runs
+# write) with the state at the start, and fails if it changed, since the
+# jobs after the change would read other files than the ones before it.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -23,6 +28,23 @@ failed=()
 
 stamp() { date +%T; }
 
+# The checkout's state at the start, and its check after each job
+if ! start_state=$(flow/checkout_guard.sh); then
+  echo "== release: the checkout's state cannot be read; nothing runs"
+  exit 1
+fi
+checkout_changed=0
+check_checkout() {
+  local state
+  if ! state=$(flow/checkout_guard.sh) || [ "$state" != "$start_state" ]; then
+    if [ "$checkout_changed" = 0 ]; then
+      echo "== release: the checkout changed during the run, seen at $(stamp) after $1"
+      failed+=(checkout)
+      checkout_changed=1
+    fi
+  fi
+}
+
 # Run one job in the foreground, its output to the terminal and its log
 job() {
   local name=$1
@@ -30,10 +52,12 @@ job() {
   echo "== release: $name at $(stamp)"
   if "$@" 2>&1 | tee "$logs/$name.log"; then
     echo "== release: $name passed at $(stamp)"
+    check_checkout "$name"
     return 0
   fi
   echo "== release: $name FAILED at $(stamp), log $logs/$name.log"
   failed+=("$name")
+  check_checkout "$name"
   return 1
 }
 
@@ -56,6 +80,7 @@ finish_background() {
     tail -n 20 "$logs/$background_name.log"
     failed+=("$background_name")
   fi
+  check_checkout "$background_name"
 }
 
 make_a() { make --no-print-directory REVISION=a "$@"; }
