@@ -97,11 +97,27 @@ in a new process:
    [ERROR DRT-1231] Pin solver.c22\[12\]$_DFF_P_/SE does not have access point
    == detailed route attempt 3 at 03:04:35
    detailed route attempt 3 on 5_3_eco_retry: 2552 nets to route
+   iteration 0: 6,456 violations
+   iteration 1:   565 violations
+   iteration 2: 477 violations at 70%, then
+   [ERROR DRT-1231] Pin lane\[7\].chi2_lane.record\[18\]$_DFF_P_/SE does not have access point
+   == detailed route attempt 4 at 04:08:11
+   detailed route attempt 4 on 5_3_eco_retry: 2557 nets to route
 
-So the stops are where the pins are, not an effect of the restarts: both
-pins stopped the router again, in the same order. The new process begins
-each attempt at zero violations (attempt 2 had 3,969 at 60% of its first
-iteration, where the same attempt in one process had 6,356, of which
-2,387 were the stopped attempt's). Attempt 3 was routing when this record
-was written; its outcome, the repair and the rounds after it belong to
-the next record. The stage allows three stops; a fourth fails it.
+So the stops are where the pins are, not an effect of the restarts: all
+three pins stopped the router again, in the same order and at about the
+same point. The new process begins each attempt at zero violations
+(attempt 2 had 3,969 at 60% of its first iteration, where the same
+attempt in one process had 6,356, of which 2,387 were the stopped
+attempt's), and attempt 3 converged as the route on the fourth pass of A
+did (6,456 and 565 against 6,696 and 545) until its stop. Attempt 4, the
+last that the stage allows (a fourth stop fails it), was routing when this
+record was written; its outcome, the repair and the rounds after it
+belong to the next record.
+
+What the three pins share: each is the scan enable (SE) of an SDFH
+register in R0; the stops came 40%, 70% and 70% of the way through an
+iteration. Only the first pin's net was one that the ECO changed. Why the
+router finds no access point for them inside a worker's box, when its pin
+access step reported none without one (``#stdCellPinNoAp = 0``), was not
+found.
