@@ -111,9 +111,28 @@ same point. The new process begins each attempt at zero violations
 attempt in one process had 6,356, of which 2,387 were the stopped
 attempt's), and attempt 3 converged as the route on the fourth pass of A
 did (6,456 and 565 against 6,696 and 545) until its stop. Attempt 4, the
-last that the stage allows (a fourth stop fails it), was routing when this
-record was written; its outcome, the repair and the rounds after it
-belong to the next record.
+last that the stage allows, converged the same way and then stopped at a
+fourth pin, which failed the stage at 05:31:
+
+.. code-block:: text
+
+   iteration 0: 6,463 violations
+   iteration 1:   580 violations
+   iteration 2: 497 violations at 80%, then
+   [ERROR DRT-1231] Pin solver.captured\[0\]\[22\]$_DFF_P_/D does not have access point
+   Error: vtx_engine_b_route.tcl, 200 detailed route: DRT-1231
+   detailed route attempt 4 failed with status 1
+
+That fourth pin is the one that stopped the routes of revision B's ECO on
+the second pass of A (``runs/b_1.rst``, ``runs/b_3.rst``). The route of
+this build took 3 hours 15 minutes in four attempts and wrote no routed
+database, so ``make alt-b`` exited 2 and revision B on this build of A has
+not reached sign-off. Each stop so far named another pin, and each
+attempt after a stop routed past the pins before it, so the bound of
+three stops is what ended this route; raising it would have cost about
+25 minutes an attempt here. That change, and a stage that goes on from
+the last attempt's database instead of from the ECO's when it is run
+again, are the next steps; neither is made.
 
 What the three pins share: each is the scan enable (SE) of an SDFH
 register in R0; the stops came 40%, 70% and 70% of the way through an

@@ -353,6 +353,16 @@ DRC as sign-off's router check found it.
      -
      - 6,919 when stopped
      - 112,462 cells
+   * - b_6 (alt)
+     - 16cfd8d
+     - Second detailed route, one process an attempt: failed at its
+       fourth stop (DRT-1231)
+     -
+     -
+     -
+     -
+     - 497 when stopped
+     - 112,462 cells
 
 Records
 -------
