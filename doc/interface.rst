@@ -144,8 +144,8 @@ track word's fields are in the specification, section *Track word*.
        ``overflow``.
    * - No TLAST by t = 863
      - The event is closed at t = 863 and its words carry ``no_tlast``.
-       Words are then discarded through the next TLAST and counted in
-       DROP_TRACKS.
+       Words are then discarded through the next TLAST, counted in
+       DROP_TRACKS and never flagged as overflow.
    * - Words while ``rst_n`` is low, or before its synchronizer releases
      - Ignored and not counted.
    * - Words after a core reset has ended
@@ -160,8 +160,10 @@ Each accepted event gives one to four words in consecutive cycles from
 exactly t = 1728, with ``vtx_tlast`` on the last. An event without a vertex
 gives one word with ``empty``. A dropped event's word stands alone with
 ``vtx_tlast`` set. ``vtx_tvalid``, ``vtx_tlast`` and ``vtx_tdata`` are low
-in every other cycle, throughout a core reset and until the first event
-after it. The word's fields are in the specification, section *Vertex
+in every other cycle. A word on the port when ``rst_n`` falls still
+transfers at the next ``clk`` edge. After that edge ``vtx_tvalid``,
+``vtx_tlast`` and ``vtx_tdata`` stay low through the reset and until the
+first event after it. The word's fields are in the specification, section *Vertex
 word*.
 
 Register ring
@@ -290,7 +292,8 @@ and a write to it is ignored with done set.
      - RO
      - 0
      - Bit 0: the core is in reset. Bit 1: a commit is pending. Bit 2: a
-       snapshot is pending.
+       snapshot is pending. While bit 0 is set, bits 1 and 2 may read 0 or
+       1, and so may a read of COMMIT or SNAPSHOT.
    * - 0x10
      - EVENTS
      - 31:0
@@ -339,7 +342,8 @@ and a write to it is ignored with done set.
      - RO
      - 0
      - The longest strip loop seen, from a pass's last read to the next
-       pass's first read. It stops at 255.
+       pass's first read in the same event, a seed's first fit included. It
+       stops at 255.
 
 Registers 0x00 to 0x04 are the configuration registers. They exist three
 times: the working copy on the ring, which a write changes and a read
@@ -351,7 +355,11 @@ the core then takes the committed copy again.
 
 The counters live in the core. They count from the core reset, and the six
 event counters wrap at 2^32. MAX_EVENT_CYCLES and MAX_LOOP_CYCLES hold the
-largest value seen. A counter read gives the snapshot register, never the
+largest value seen. EVENTS, TRACKS, DROP_EVENTS and DROP_TRACKS count a
+word one clock after it is sampled, FITS counts when a fit starts,
+BUDGET_STOPS at the decision that stops the event, MAX_EVENT_CYCLES at the
+event's last decision and MAX_LOOP_CYCLES at each pass's first read. A
+counter read gives the snapshot register, never the
 live count, and is refused with zero data while a snapshot is pending or
 the core is in reset. Reads have no side effect. A core reset loads the
 snapshot registers with the cleared counters, so a counter read after it
@@ -394,6 +402,9 @@ Accesses that meet
      - The snapshot registers keep their values. The reset returns the
        snapshot request toggle to zero, and the core follows it without a
        capture, so a counter read after the reset gives the last snapshot.
+   * - Ring reset while a snapshot is pending
+     - The snapshot registers hold either the last snapshot or a new one,
+       all counters from one capture.
    * - Commit against fit start
      - The core copies staging to active at each fit start (t = 896). A
        capture into staging in the same cycle as a fit start is used from
@@ -437,7 +448,8 @@ Resets
      - Outcome
    * - ``rst_n`` alone
      - 80 ``clk`` cycles
-     - Events in flight are dropped, ``vtx_tvalid`` stays low, track words
+     - Events in flight are dropped, ``vtx_tvalid`` stays low from the
+       first ``clk`` edge after ``rst_n`` falls (*Vertex stream*), track words
        are ignored until the synchronizer releases, counters and core
        configuration return to zero and defaults, ring registers are kept.
        The ring shows STATUS bit 0 and refuses counter reads and commits.
@@ -453,8 +465,9 @@ Resets
        leaves reset first.
 
 Each reset asserts asynchronously and is released by its synchronizer two
-cycles of its clock after the port rises. An access in the first cycle
-after release is handled as in normal operation: a track word there is
+cycles of its clock after the port rises. A word or byte sampled at the
+first two rising edges after the port rises is ignored, and the third edge
+is the first cycle after release. An access in the first cycle after release is handled as in normal operation: a track word there is
 discarded as the start of the discard period, and a ring byte there starts
 a frame only if the previous cycle was idle.
 

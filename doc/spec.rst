@@ -1,7 +1,7 @@
 Vertex engine specification
 ===========================
 
-The vertex engine (``vtx_engine``) finds up to four primary vertices in each
+The vertex engine (``vtx_engine``) finds up to three primary vertices in each
 event of the Level-1 track trigger. It is one flat ASAP7 block clocked at
 962 MHz (period 1.0395 ns). The track-trigger processor carries two engines
 and round-robins events over 18 processors, so each engine takes one event
@@ -332,8 +332,8 @@ Fit sequence
 
 The track count n is the number of track words accepted. Let
 kmin = max(2, MIN_TRACKS). At fit start the active set is every index below
-n and the seed is empty. If n < kmin, nothing is solved and the event
-gives one empty word.
+n and the seed is empty. If n < kmin, nothing is solved, the budget is not
+checked, and the event gives one empty word without the ``budget`` flag.
 
 Each fit solves the fit sums, then runs a pass over every slot. The sorter
 finds the worst active track: the largest chi-square, and of equal ones the
