@@ -454,7 +454,8 @@ check-views: views
 	VIEWS_DIR=$(VIEWS) VIEWS_NAME=$(CONFIG) CHECK_VIEWS_WORK=$(BUILD)/check_views \
 	  $(OPENROAD) scripts/check_views.tcl 2>&1 | tee $(LOGS)/check_views.log
 
-# The same check on a copy without one LEF pin and with one Liberty arc scaled, which must fail
+# The same check on a copy without one LEF pin, with one Liberty arc scaled
+# and with scan_en left free in the functional constraints, which must fail
 check-views-bad: views
 	@mkdir -p $(LOGS)
 	@echo "== check-views on a copy with planted faults"
@@ -464,6 +465,7 @@ check-views-bad: views
 	fi
 	grep -q "^FAIL $(CONFIG).lef: port vtx_tlast of the netlist has no pin" $(LOGS)/check_views_bad.log
 	grep -q "^FAIL ss: clock to output vtx_tvalid against core_clk" $(LOGS)/check_views_bad.log
+	grep -q "^FAIL ss func: $(CONFIG)_func.sdc leaves scan_en at X, not held at 0" $(LOGS)/check_views_bad.log
 	@echo "check-views failed on the planted faults, as it must"
 
 # Layout targets that sign-off does not measure

@@ -192,8 +192,19 @@ Read-back check
 abstract with the kit's technology LEF and checks that the macro has the
 die's size, that every port of the netlist has a pin and every signal pin
 a port, that each pin lies on the edge of its interface, and that VDD and
-VSS have M7 straps. OpenSTA reads both modes' constraints on the netlist
-alone, and fails on any name that the netlist lacks. At each corner, it
+VSS have M7 straps. OpenSTA reads each mode's constraints on the netlist
+alone, in a session with no environment or flow variable set, and fails
+on any name that the netlist lacks, on any line that depends on the flow
+(a Tcl or environment variable, a branch, a sourced file), on a clock left
+ideal, and where the mode's ports are not held by case analysis:
+``scan_en`` and ``test_mode`` at 0 in ``func``; ``scan_en``,
+``test_mode``, ``rst_n`` and ``ring_rst_n`` at 1 in ``shift``. At each
+corner it also reads the block's own constraint files as sign-off reads
+them (``SIGNOFF_MODE`` set, clocks propagated, after the corner's SPEF),
+writes both readings back with ``write_sdc``, and fails on any command in
+one and not in the other, the budgets' origin pins aside. The origin pin
+of each clock in the hand-off file must have a latency within 1 ps of the
+pin that sign-off picks at that corner. At each corner, it
 then times the netlist with the SPEF on the kit's libraries, and the
 Liberty inside a wrapper with the same ports. Both read the functional
 constraints without the commands that the model sets aside (driving cell,
@@ -208,9 +219,9 @@ would allow 9 ps on a clock-to-output of 460 ps, more than that margin. An
 arc in one and not in the other fails, as does a view that cannot be read,
 a SPEF that leaves a loaded net without parasitics, and any warning while
 the constraints or the Liberty are read. ``make check-views-bad`` runs the
-check on a copy that lacks the LEF pin of ``vtx_tlast`` and has the SS
-clock-to-output of ``vtx_tvalid`` scaled by 1.25, and fails when the check
-passes. The check also prints the figures of the table in *Timing model*,
+check on a copy that lacks the LEF pin of ``vtx_tlast``, has the SS
+clock-to-output of ``vtx_tvalid`` scaled by 1.25 and leaves ``scan_en``
+free in the functional constraints, and fails when the check passes. The check also prints the figures of the table in *Timing model*,
 without judging them.
 
 On revision A's current final database the check passed in 6 minutes. The

@@ -203,25 +203,84 @@ proc unannotated_loads {label} {
 
 # Read one mode's constraints as they are handed over
 # The netlist stands alone, as the chip reads it, so every name in the file
-# must exist in it.
-proc constraints_session {label mode corner} {
+# must exist in it. No environment or flow variable is set: the file must
+# give the mode by itself. The session writes what it read as OpenSTA
+# writes it back, with the clocks, their propagation and the case analysis
+# on the test and reset ports.
+proc handoff_session {label mode corner} {
+  global work design
+  if {[info exists ::env(SIGNOFF_MODE)] || [info exists ::clock_tree_built]} {
+    error "the hand-off constraints must be read without SIGNOFF_MODE or clock_tree_built"
+  }
+  foreach file [corner_liberty_files $corner] {
+    read_liberty $file
+  }
+  quietly read_verilog $::env(CHECK_VIEWS_NETLIST)
+  quietly link_design $design
+  quietly read_sdc $::env(CHECK_VIEWS_SDC)
+  set clocks {}
+  set ideal {}
+  foreach clock [all_clocks] {
+    lappend clocks [get_name $clock]
+    if {![get_property $clock is_propagated]} {
+      lappend ideal [get_name $clock]
+    }
+  }
+  set cases {}
+  foreach port {scan_en test_mode rst_n ring_rst_n} {
+    dict set cases $port [sta::pin_case_logic_value [sta::get_port_pin [get_ports $port]]]
+  }
+  write_sdc -no_timestamp $work/${corner}_handoff_$mode.sdc
+  puts "$label: [file tail $::env(CHECK_VIEWS_SDC)] read without warnings, clocks [join [lsort $clocks] {, }]"
+  set file [open $work/${corner}_handoff_$mode.txt w]
+  puts $file [list clocks [lsort $clocks] ideal $ideal cases $cases]
+  close $file
+}
+
+# Read one mode's constraints as sign-off reads them
+# The block's own files, with SIGNOFF_MODE set and the clock tree built,
+# after the corner's parasitics, so that each budget's origin is picked as
+# at that corner. The session writes what it read, the origin that it
+# picked for each clock, and the latency of that pin, of each origin that
+# the hand-off file names and the mean over the clock's registers.
+proc reference_session {label mode corner} {
   global work design
   foreach file [corner_liberty_files $corner] {
     read_liberty $file
   }
   quietly read_verilog $::env(CHECK_VIEWS_NETLIST)
   quietly link_design $design
+  quietly read_spef $::env(CHECK_VIEWS_SPEF)
   set ::env(SIGNOFF_MODE) $mode
   set ::clock_tree_built 1
-  quietly read_sdc $::env(CHECK_VIEWS_SDC)
-  set clocks {}
-  foreach clock [all_clocks] {
-    lappend clocks [get_name $clock]
+  foreach file $::env(CHECK_VIEWS_SOURCES) {
+    quietly read_sdc $file
   }
-  set clocks [lsort $clocks]
-  puts "$label: [file tail $::env(CHECK_VIEWS_SDC)] read without warnings, clocks [join $clocks {, }]"
-  set file [open $work/${corner}_$mode.txt w]
-  puts $file $clocks
+  quietly read_spef $::env(CHECK_VIEWS_SPEF)
+  write_sdc -no_timestamp $work/${corner}_reference_$mode.sdc
+  set origins {}
+  foreach {clock handoff_pin} $::env(CHECK_VIEWS_ORIGINS) {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {[dict size $means] != 1} {
+      error "$clock has no propagated latency at one corner"
+    }
+    set mean [lindex [dict values $means] 0]
+    set signoff_pin [lindex [at_mean_arrival $clock] 3]
+    set latencies {}
+    foreach pin [list $signoff_pin [get_pins $handoff_pin]] {
+      set at [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $at $clock]} {
+        error "[get_full_name $pin] has no latency of $clock"
+      }
+      lappend latencies [expr {[lindex [dict values [dict get $at $clock]] 0] * 1e12}]
+    }
+    dict set origins $clock [list mean [expr {$mean * 1e12}] \
+      signoff_pin [get_full_name $signoff_pin] signoff [lindex $latencies 0] \
+      handoff_pin $handoff_pin handoff [lindex $latencies 1]]
+  }
+  puts "$label: [llength $::env(CHECK_VIEWS_SOURCES)] files read as sign-off reads them"
+  set file [open $work/${corner}_reference_$mode.txt w]
+  puts $file [list origins $origins]
   close $file
 }
 
@@ -236,8 +295,8 @@ proc timing_session {role corner} {
   foreach id {1212 1140 1111} {
     sta::suppress_msg $id
   }
-  if {$role in {func shift}} {
-    constraints_session $label $role $corner
+  if {[regexp {^(handoff|reference)_(func|shift)$} $role -> kind mode]} {
+    ${kind}_session $label $mode $corner
     return
   }
   if {$role eq "block"} {
@@ -254,8 +313,6 @@ proc timing_session {role corner} {
   puts "$label: linked, [expr {[clock seconds] - $started}] s"
 
   # Time the functional mode as the model was written
-  set ::env(SIGNOFF_MODE) func
-  set ::clock_tree_built 1
   quietly read_sdc $work/check_func.sdc
   lassign [launch_inputs] inputs outputs
   if {$role eq "block"} {
@@ -529,7 +586,7 @@ puts "abstract: $pins signal pins on their edges, supplies [dict keys $supplies]
 set source [open $func_sdc]
 set lines [split [read $source] \n]
 close $source
-set dropped {^\s*(set_driving_cell|set_timing_derate|set_input_delay|set_output_delay)\s|^\s*source\s+/opt/signoff/sdc.tcl|at_mean_arrival}
+set dropped {^\s*(set_driving_cell|set_timing_derate|set_input_delay|set_output_delay)\s}
 set kept [lsearch -all -inline -not -regexp $lines $dropped]
 if {[llength $kept] == [llength $lines]} {
   fail "$func_sdc has none of the commands that the model sets aside"
@@ -599,9 +656,124 @@ proc run_session {role corner {sdc ""}} {
   return $figures
 }
 
-# Read both modes' constraints on the netlist
-foreach {mode sdc} [list func $func_sdc shift $shift_sdc] {
-  run_session $mode [lindex $corners 0] $sdc
+# Check each mode's constraints as handed over
+# Each file must stand alone. No line may depend on the flow, and read with
+# no environment or flow variable set, the file must hold the mode's test
+# and reset ports by case analysis, propagate every clock, and give what
+# the block's own files give when read as sign-off reads them, at each
+# corner: the same commands as OpenSTA writes them back, and budget origins
+# whose latency is that of the origin sign-off picks, within the tolerance.
+set held {func {scan_en 0 test_mode 0} shift {scan_en 1 test_mode 1 rst_n 1 ring_rst_n 1}}
+set sources {}
+foreach mode {func shift} {
+  set files [list constraints/vtx_engine_$mode.sdc]
+  if {[info exists ::env(REVISION_SDC)]} {
+    lappend files $::env(REVISION_SDC)
+  }
+  dict set sources $mode $files
+}
+unset -nocomplain ::env(SIGNOFF_MODE)
+set origin_tolerance 1.0
+set flow_patterns {
+  {\$} "a Tcl variable"
+  {::env} "an environment variable"
+  {info exists} "a test of a variable"
+  {^\s*source\s} "a sourced file"
+  {at_mean_arrival} "the sign-off command's SDC helper"
+  {^\s*(if|else|set|proc|foreach)\M} "a Tcl command"
+}
+proc sdc_lines {file} {
+  set source [open $file]
+  set text [read $source]
+  close $source
+  regsub -all {\\\n\s*} $text { } text
+  set lines {}
+  foreach line [split $text \n] {
+    if {[string trim $line] eq "" || [string match #* $line]} continue
+    regsub -all {\-reference_pin \[get_pins \{[^\}]*\}\]} $line {-reference_pin ORIGIN} line
+    lappend lines $line
+  }
+  return [lsort $lines]
+}
+set handoff_sdc [dict create func $func_sdc shift $shift_sdc]
+if {[info exists ::env(CHECK_VIEWS_BAD)] && $::env(CHECK_VIEWS_BAD)} {
+  set source [open $func_sdc]
+  set text [read $source]
+  close $source
+  if {![regsub {\nset_case_analysis 0 \[get_ports scan_en\]\n} $text "\n" text]} {
+    error "$func_sdc holds no scan_en at 0 to remove"
+  }
+  dict set handoff_sdc func $work/bad/[file tail $func_sdc]
+  set target [open [dict get $handoff_sdc func] w]
+  puts -nonewline $target $text
+  close $target
+  puts "planted fault in [dict get $handoff_sdc func]: scan_en not held at 0"
+}
+dict for {mode sdc} $handoff_sdc {
+  set label [file tail $sdc]
+  set source [open $sdc]
+  set text [read $source]
+  close $source
+  set number 0
+  foreach line [split $text \n] {
+    incr number
+    foreach {pattern what} $flow_patterns {
+      if {[regexp $pattern $line]} {
+        fail "$label line $number holds $what: [string trim $line]"
+      }
+    }
+  }
+  set origins {}
+  foreach {match clock pin} [regexp -all -inline {\-clock (\S+) -reference_pin \[get_pins \{([^\}]*)\}\]} $text] {
+    dict set origins $clock $pin
+  }
+  if {![dict size $origins]} {
+    fail "$label names no register clock pin as a budget origin"
+  }
+  foreach corner $corners {
+    set read [run_session handoff_$mode $corner $sdc]
+    if {![dict size $read]} continue
+    dict for {port value} [dict get $held $mode] {
+      set got [dict get $read cases $port]
+      if {$got ne $value} {
+        fail "$corner $mode: $label leaves $port at $got, not held at $value"
+      }
+    }
+    foreach clock [dict get $read ideal] {
+      fail "$corner $mode: $label leaves clock $clock ideal"
+    }
+    if {![dict size $origins]} continue
+    set ::env(CHECK_VIEWS_SOURCES) [dict get $sources $mode]
+    set ::env(CHECK_VIEWS_ORIGINS) $origins
+    set reference [run_session reference_$mode $corner]
+    if {![dict size $reference]} continue
+    set mine [sdc_lines $work/${corner}_handoff_$mode.sdc]
+    set theirs [sdc_lines $work/${corner}_reference_$mode.sdc]
+    set only_mine [lmap line $mine {expr {$line in $theirs ? [continue] : $line}}]
+    set only_theirs [lmap line $theirs {expr {$line in $mine ? [continue] : $line}}]
+    foreach line [lrange $only_mine 0 4] {
+      fail "$corner $mode: $label gives '$line', which sign-off's reading lacks"
+    }
+    foreach line [lrange $only_theirs 0 4] {
+      fail "$corner $mode: sign-off's reading gives '$line', which $label lacks"
+    }
+    set extra [expr {max(0, [llength $only_mine] - 5) + max(0, [llength $only_theirs] - 5)}]
+    if {$extra} {
+      fail "$corner $mode: $extra more commands differ"
+    }
+    puts "$corner $mode: [llength $mine] commands read back from $label, [llength $theirs] from sign-off's reading, [expr {[llength $only_mine] + [llength $only_theirs]}] differ"
+    dict for {clock figures} [dict get $reference origins] {
+      dict with figures {
+        set offset [expr {$handoff - $signoff}]
+        puts [format "%s %s: %s budgets from %s at %.2f ps; sign-off picks %s at %.2f ps; mean %.2f ps" \
+          $corner $mode $clock $handoff_pin $handoff $signoff_pin $signoff $mean]
+        if {abs($offset) > $origin_tolerance} {
+          fail [format "%s %s: the origin of %s in %s lies %.2f ps from sign-off's, over %.1f ps" \
+            $corner $mode $clock $label $offset $origin_tolerance]
+        }
+      }
+    }
+  }
 }
 
 # Compare the model with the block at each corner
