@@ -57,7 +57,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   scan-shift scan-shift-bad reset-sim reset-sim-bad views own-checks signoff signoff-revision \
   slvt-share hold-area utilization clock-tree slvt-share-bad hold-area-bad \
   utilization-bad clock-tree-bad b-start b-start-ss b-start-tt b-start-ff compare-db compare-db-bad check-views check-views-bad reset-sim-netlist reset-sim-netlist-bad scan-capture scan-capture-bad ci-flow check-flow check-floorplan \
-  check-floorplan-bad model-check b-rounds-check b-rounds-check-bad checkout-guard-check checkout-guard-check-bad bench early image ci clean alt-a alt-b FORCE
+  check-floorplan-bad model-check b-rounds-check b-rounds-check-bad checkout-guard-check checkout-guard-check-bad handoff-sdc-check handoff-sdc-check-bad bench early image ci clean alt-a alt-b FORCE
 
 all: place check-floorplan
 
@@ -73,7 +73,7 @@ ci:
 	@mkdir -p $(LOGS)
 	@date +"ci: model-check at %T"
 	$(MAKE) --no-print-directory model-check b-rounds-check b-rounds-check-bad \
-	  checkout-guard-check checkout-guard-check-bad
+	  checkout-guard-check checkout-guard-check-bad handoff-sdc-check handoff-sdc-check-bad
 	@date +"ci: bench and flow at %T"
 	status=0; \
 	$(MAKE) --no-print-directory bench > $(LOGS)/ci_bench.log 2>&1 & bench=$$!; \
@@ -389,6 +389,18 @@ b-rounds-check-bad:
 	  echo "FAIL  the check passed a driver that ignores the statuses"; exit 1; \
 	else echo "pass  the check failed on a driver that ignores the statuses"; fi
 
+# The hand-off SDC transform without a design, and a transform that copies
+# the constraints unchanged, which must fail
+handoff-sdc-check:
+	@echo "== handoff-sdc-check"
+	tclsh tests/handoff_sdc_test.tcl
+
+handoff-sdc-check-bad:
+	@echo "== handoff-sdc-check on a transform that copies the constraints unchanged"
+	if HANDOFF_SDC_LIB=tests/cases/handoff_sdc/copy_transform.tcl tclsh tests/handoff_sdc_test.tcl; then \
+	  echo "FAIL  the check passed a transform that copies the constraints unchanged"; exit 1; \
+	else echo "pass  the check failed on a transform that copies the constraints unchanged"; fi
+
 # The release run's checkout guard in a scratch repository, and a guard
 # that ignores the checkout, which must fail
 checkout-guard-check:
@@ -436,12 +448,18 @@ check-floorplan-bad: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 # The files take the configuration's name, vtx_engine or vtx_engine_b.
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := ss tt ff
-$(VIEWS)/$(CONFIG)_%.lib: $(BUILD)/6_final.odb $(SETUP) flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(REVISION_SDC)
+# Each mode's constraints, written to stand alone (flow/views_sdc.tcl)
+$(VIEWS)/$(CONFIG)_%.sdc: $(BUILD)/6_final.odb $(SETUP) flow/views_common.tcl flow/views_sdc.tcl flow/handoff_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC) $(REVISION_SDC)
+	@mkdir -p $(LOGS)
+	@echo "== $* constraints"
+	VIEW_MODE=$* VIEWS_DIR=$(VIEWS) VIEWS_NAME=$(CONFIG) $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(LOGS)/views_$*_sdc.log
+
+$(VIEWS)/$(CONFIG)_%.lib: $(BUILD)/6_final.odb $(SETUP) flow/views_common.tcl flow/views.tcl $(VIEWS)/$(CONFIG)_func.sdc
 	@mkdir -p $(LOGS)
 	@echo "== views at $*"
 	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS) VIEWS_NAME=$(CONFIG) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(CONFIG)_$(corner).lib) $(BUILD)/6_final.gds
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(CONFIG)_$(corner).lib) $(VIEWS)/$(CONFIG)_shift.sdc $(BUILD)/6_final.gds
 	test -s $(VIEWS)/$(CONFIG).v
 	test -s $(VIEWS)/$(CONFIG).lef
 	test -s $(VIEWS)/$(CONFIG)_ss.spef

@@ -91,11 +91,15 @@ named after it (``vtx_engine_b_ss``), and its cell is ``vtx_engine``.
      - Netlist of module ``vtx_engine``, without taps, fill and decap
    * - ``NAME_func.sdc``
      - all
-     - Functional constraints. Revision B's file ends with its hold
-       uncertainty and transition limit.
+     - Functional constraints as sign-off times them, read on their own:
+       ``scan_en`` and ``test_mode`` held at 0, clocks propagated, each
+       port budget counted from a named register clock pin (see
+       *Constraints*). Revision B's file ends with its hold uncertainty
+       and transition limit.
    * - ``NAME_shift.sdc``
      - all
-     - Scan shift constraints, with revision B's limits in its file
+     - Scan shift constraints as sign-off times them, read on their own,
+       with revision B's limits in its file
    * - ``NAME_ss.spef``, ``NAME_tt.spef``, ``NAME_ff.spef``
      - SS, TT, FF
      - Extracted parasitics. ASAP7 has one set of extraction rules, so the
@@ -110,14 +114,28 @@ named after it (``vtx_engine_b_ss``), and its cell is ``vtx_engine``.
      - FF, 0.77 V, 0 C
      - Timing model of the functional mode
 
+Constraints
+~~~~~~~~~~~
+
+Each SDC gives one mode's constraints as sign-off times them, and needs
+no variable, script or tool beside it. ``flow/views_sdc.tcl`` writes it
+from the block's own constraint files, which also serve the layout flow:
+it keeps the branch that sign-off takes, sets the clocks propagated, and
+writes each port budget's origin as the clock pin of one register. The
+block's files count each budget from the mean clock arrival at the
+registers; the hand-off file names the register whose latency is nearest
+that mean at SS, TT and FF together, and ``make check-views`` holds it
+within 1 ps of the register that sign-off picks at each corner. Revision
+B's views append its limits to each mode's file, as sign-off reads them.
+
 Timing model
 ~~~~~~~~~~~~
 
 Each Liberty file is written in an OpenROAD session that holds only its
 corner, because with several corners loaded the fast model takes the slow
 clock-to-output delays and hides hold misses at the top. The model times
-the functional constraints with ``scan_en`` and ``test_mode`` held low, as
-sign-off does, with propagated clocks and without the ports' driving cell.
+``NAME_func.sdc``, with ``scan_en`` and ``test_mode`` held low as sign-off
+holds them and with propagated clocks, without the ports' driving cell.
 ``write_timing_model`` would count the driver of the clock port into every
 arc, and the chip times its own drivers.
 

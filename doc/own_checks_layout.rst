@@ -154,9 +154,10 @@ and ``clock-tree-bad`` run these cases and fail when a script passes one.
 Hand-off views
 --------------
 
-``flow/views.tcl`` writes the views of the final database into
-``VIEWS_DIR`` (default ``$BUILD_DIR/views``). It reads one corner,
-``VIEW_CORNER=ss``, ``tt`` or ``ff``. ``make views`` runs the three
+``flow/views_sdc.tcl`` writes each mode's constraints, ``VIEW_MODE=func``
+or ``shift``, and ``flow/views.tcl`` the other views of the final database,
+one corner a session, ``VIEW_CORNER=ss``, ``tt`` or ``ff``, into
+``VIEWS_DIR`` (default ``$BUILD_DIR/views``). ``make views`` runs the
 sessions one after the other, and ``make -j3 views`` side by side. The GDS
 comes from the flow's last stage. ``scripts/check_views.tcl`` (``make
 check-views``) reads the views back, as the *Integration notes* describe.
@@ -174,25 +175,41 @@ check-views``) reads the views back, as the *Integration notes* describe.
      - Abstract with pins, the M7 supply straps and obstructions on M1 to
        M7, written in the ``ss`` session
    * - ``NAME_func.sdc``, ``NAME_shift.sdc``
-     - Each mode's constraints as they stand in ``constraints/``, followed
-       by ``REVISION_SDC`` when it is set
+     - Each mode's constraints from ``constraints/``, followed by
+       ``REVISION_SDC`` when it is set, written to stand alone: read as
+       sign-off reads them on the routed block at SS, TT and FF together,
+       then written with each flow branch resolved by
+       ``flow/handoff_sdc.tcl``
    * - ``NAME_CORNER.spef``
      - Parasitics extracted with the platform's rules file. ASAP7 has one
        set of rules, so the three files agree.
    * - ``NAME_CORNER.lib``
-     - Timing model of the functional mode as sign-off times it
-       (``SIGNOFF_MODE=func``), with propagated clocks
+     - Timing model of the functional mode, from ``NAME_func.sdc``
 
 The timing model of each corner is written in a session that holds only
 that corner, because with several corners loaded the fast model takes the
 slow clock-to-output delays and hides hold misses at the top. The model is
-written from a copy of the functional constraints without
+written from a copy of ``NAME_func.sdc`` without
 ``set_driving_cell``, because ``write_timing_model`` counts the driver of
 the clock port into every arc. The top times its own drivers into the block.
 
-The script stops when the database has no routed nets, because a SPEF
-without wires would pass for the layout's parasitics. It also stops when
-the timer cannot find a net or pin that the SPEF names, because that net
+``flow/handoff_sdc.tcl`` resolves the flow's branches of the block's
+constraint text: the propagated-clock test becomes
+``set_propagated_clock``, the ``SIGNOFF_MODE`` branch is kept and the
+flow's branch dropped, each budget origin from ``at_mean_arrival`` becomes
+``-clock CLOCK -reference_pin [get_pins {PIN}]`` with the pin that the
+helper picks with the three corners loaded, and a port set kept in a
+variable is written out where it is used. Each change must match exactly
+once where it applies, and any variable, branch or sourced file left in
+the text stops the script. ``make handoff-sdc-check`` (in ``make ci``)
+runs it on both modes of both revisions without a design, with an origin
+that names one pin a clock, and checks the result;
+``handoff-sdc-check-bad`` runs the check on a transform that copies the
+text unchanged, which must fail.
+
+The scripts stop when the database has no routed nets, because a SPEF
+without wires would pass for the layout's parasitics. ``flow/views.tcl``
+also stops when the timer cannot find a net or pin that the SPEF names, because that net
 would keep no parasitics in the timing model. An instance or net name that
 holds brackets other than a bus index (``scan_in[2]_buffer``) is written
 escaped and then not found, so the flow must not create such names.

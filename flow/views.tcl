@@ -16,51 +16,20 @@ set started [clock seconds]
 # timing model of the fast corner takes the slow clock-to-output delays.
 set flow_corners [list [dict get $corner_names $corner]]
 source flow/setup.tcl
-set database $build/6_final.odb
-if {[info exists ::env(VIEWS_DB)]} {
-  set database $::env(VIEWS_DB)
-}
-set views $build/views
-if {[info exists ::env(VIEWS_DIR)]} {
-  set views $::env(VIEWS_DIR)
-}
-if {![file exists $database]} {
-  error "missing database $database"
-}
-
-# Name the files by revision
-# Both revisions keep the top module vtx_engine, so only the file and
-# library names tell them apart (vtx_engine_b_ss.lib holds cell vtx_engine).
-set name $design
-if {[info exists ::env(VIEWS_NAME)]} {
-  set name $::env(VIEWS_NAME)
-}
-file mkdir $views
+source flow/views_common.tcl
 puts "writing the $corner views of $database into $views as $name"
 
-# Join each mode's constraints with the revision's own
-# Revision B reads its limits after each mode's file, so its views carry one
-# file a mode with both.
-proc mode_constraints {sdc} {
-  set files [list $sdc]
-  if {[info exists ::env(REVISION_SDC)]} {
-    lappend files $::env(REVISION_SDC)
-  }
-  set text {}
-  foreach file $files {
-    if {![file exists $file]} {
-      error "missing constraints $file"
-    }
-    set source [open $file]
-    append text [read $source]
-    close $source
-  }
-  return $text
+# Read the hand-off functional constraints
+# flow/views_sdc.tcl writes each mode's file, standing alone, before this
+# script runs; the timing model is written from that file.
+set func_sdc $views/${name}_func.sdc
+if {![file exists $func_sdc]} {
+  error "missing hand-off constraints $func_sdc"
 }
-set func_text [mode_constraints constraints/vtx_engine_func.sdc]
-set shift_text [mode_constraints constraints/vtx_engine_shift.sdc]
+set source [open $func_sdc]
+set func_text [read $source]
+close $source
 open_stage $database
-set block [ord::get_db_block]
 proc step_done {what} {
   global started
   puts "$what, [expr {[clock seconds] - $started}] s"
@@ -83,13 +52,6 @@ if {$corner eq "ss"} {
 
   write_abstract_lef -bloat_occupied_layers $views/$name.lef
   step_done "abstract LEF written"
-
-  foreach {mode text} [list func $func_text shift $shift_text] {
-    set target [open $views/${name}_$mode.sdc w]
-    puts -nonewline $target $text
-    close $target
-  }
-  step_done "constraints written"
 }
 
 # Drop the ports' driving cell from the functional constraints
@@ -107,27 +69,14 @@ puts $target [join $kept \n]
 close $target
 
 # Time the functional mode before the parasitics are read
-# The constraints hold scan_en and test_mode low only under SIGNOFF_MODE, as
-# sign-off times this mode. Without it the model would carry the test-mode
-# reset bypass and the scan paths as functional arcs. A load that the
-# constraints set after read_spef is timed wrongly.
-set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built 1
+# The hand-off file holds scan_en and test_mode low, as sign-off times this
+# mode, so the model carries neither the test-mode reset bypass nor the
+# scan paths as functional arcs. A load that the constraints set after
+# read_spef is timed wrongly.
 read_constraints $model_sdc
 
 # Extract the routed wires
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    incr routed
-  }
-}
-if {$routed == 0} {
-  error "$database has no routed nets to extract"
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/${name}_$corner.spef
+set routed [extract_routed $views/${name}_$corner.spef]
 step_done "parasitics of $routed nets extracted"
 
 # Read the parasitics back and stop on any name the design lacks

@@ -674,6 +674,8 @@ foreach mode {func shift} {
 }
 unset -nocomplain ::env(SIGNOFF_MODE)
 set origin_tolerance 1.0
+# Comments are left out, and so are words in braces, where Tcl substitutes
+# nothing: instance names hold '$' ($_DFF_P_).
 set flow_patterns {
   {\$} "a Tcl variable"
   {::env} "an environment variable"
@@ -717,8 +719,10 @@ dict for {mode sdc} $handoff_sdc {
   set number 0
   foreach line [split $text \n] {
     incr number
+    if {[regexp {^\s*#} $line]} continue
+    set bare [regsub -all {\{[^\{\}]*\}} $line {}]
     foreach {pattern what} $flow_patterns {
-      if {[regexp $pattern $line]} {
+      if {[regexp $pattern $bare]} {
         fail "$label line $number holds $what: [string trim $line]"
       }
     }
