@@ -58,7 +58,11 @@ proc mean_origin {clock} {
     error "at_mean_arrival $clock gave '$words', not a reference pin: the clock is not propagated"
   }
   set pin [sta::get_full_name [lindex $words 3]]
-  puts "origin of the budgets against $clock: $pin"
+  set means {}
+  foreach corner {slow typical fast} {
+    lappend means [format "%s %.2f ps" $corner [mean_clock_arrival $clock $corner]]
+  }
+  puts "origin of the budgets against $clock: $pin; mean arrival [join $means {, }]"
   return $pin
 }
 source flow/handoff_sdc.tcl
