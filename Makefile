@@ -449,12 +449,17 @@ check-floorplan-bad: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := ss tt ff
 # Each mode's constraints, written to stand alone (flow/views_sdc.tcl)
-$(VIEWS)/$(CONFIG)_%.sdc: $(BUILD)/6_final.odb $(SETUP) flow/views_common.tcl flow/views_sdc.tcl flow/handoff_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC) $(REVISION_SDC)
+# Like the stages, each view is written again when the content of an input
+# changes, and never on a newer date alone.
+$(foreach mode,func shift,$(eval $(call stamp,views_$(mode)_sdc,$(BUILD)/6_final.odb $(SETUP) flow/views_common.tcl flow/views_sdc.tcl flow/handoff_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC) $(REVISION_SDC),$(TOOL_VERSIONS))))
+$(VIEWS)/$(CONFIG)_%.sdc: $(STAMPS)/views_%_sdc
 	@mkdir -p $(LOGS)
 	@echo "== $* constraints"
 	VIEW_MODE=$* VIEWS_DIR=$(VIEWS) VIEWS_NAME=$(CONFIG) $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(LOGS)/views_$*_sdc.log
 
-$(VIEWS)/$(CONFIG)_%.lib: $(BUILD)/6_final.odb $(SETUP) flow/views_common.tcl flow/views.tcl $(VIEWS)/$(CONFIG)_func.sdc
+# The other views, one corner a session
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call stamp,views_$(corner),$(BUILD)/6_final.odb $(SETUP) flow/views_common.tcl flow/views.tcl $(VIEWS)/$(CONFIG)_func.sdc,$(TOOL_VERSIONS))))
+$(VIEWS)/$(CONFIG)_%.lib: $(STAMPS)/views_%
 	@mkdir -p $(LOGS)
 	@echo "== views at $*"
 	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS) VIEWS_NAME=$(CONFIG) $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
