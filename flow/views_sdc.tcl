@@ -47,7 +47,11 @@ set target [open $joined w]
 puts -nonewline $target $text
 close $target
 read_constraints $joined
-read_spef $spef
+# Annotate each corner: read_spef without -corner reaches the first corner
+# only, and the others would time the tree without its wires.
+foreach corner $flow_corners {
+  read_spef -corner $corner $spef
+}
 puts "constraints read on $routed extracted nets, [expr {[clock seconds] - $started}] s"
 
 # Write each budget's origin as the register clock pin that at_mean_arrival
