@@ -124,9 +124,18 @@ it keeps the branch that sign-off takes, sets the clocks propagated, and
 writes each port budget's origin as the clock pin of one register. The
 block's files count each budget from the mean clock arrival at the
 registers; the hand-off file names the register whose latency is nearest
-that mean at SS, TT and FF together, and ``make check-views`` holds it
-within 1 ps of the register that sign-off picks at each corner. Revision
-B's views append its limits to each mode's file, as sign-off reads them.
+that mean at SS, TT and FF together. Revision B's views append its limits
+to each mode's file, as sign-off reads them.
+
+Where the file differs from sign-off: sign-off picks the register nearest
+the mean at each corner on its own, and one file names one register for
+all three corners, so a budget's origin can lie a little off sign-off's.
+In revision A's views at commit f9588dd (*Runs*, ``route_6``) the
+``core_clk`` origin lies within 0.2 ps of sign-off's at each corner, and
+the ``ring_clk`` origin 0.30 ps from it at SS, 0.08 ps at TT and 1.24 ps
+at FF; no register of the ring domain lies nearer than 1.40 ps to the
+mean at all three corners. Every other command is the same as sign-off's
+at every corner.
 
 Timing model
 ~~~~~~~~~~~~
@@ -220,9 +229,11 @@ ideal, and where the mode's ports are not held by case analysis:
 corner it also reads the block's own constraint files as sign-off reads
 them (``SIGNOFF_MODE`` set, clocks propagated, after the corner's SPEF),
 writes both readings back with ``write_sdc``, and fails on any command in
-one and not in the other, the budgets' origin pins aside. The origin pin
-of each clock in the hand-off file must have a latency within 1 ps of the
-pin that sign-off picks at that corner. At each corner, it
+one and not in the other, the budgets' origin pins aside. The origin of
+each clock in the hand-off file must be a register whose largest distance
+from the mean arrival over SS, TT and FF is the least that any register
+has, within 0.1 ps; the check prints how far it lies from the register
+that sign-off picks at each corner. At each corner, it
 then times the netlist with the SPEF on the kit's libraries, and the
 Liberty inside a wrapper with the same ports. Both read the functional
 constraints without the commands that the model sets aside (driving cell,

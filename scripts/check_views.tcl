@@ -241,8 +241,9 @@ proc handoff_session {label mode corner} {
 # The block's own files, with SIGNOFF_MODE set and the clock tree built,
 # after the corner's parasitics, so that each budget's origin is picked as
 # at that corner. The session writes what it read, the origin that it
-# picked for each clock, and the latency of that pin, of each origin that
-# the hand-off file names and the mean over the clock's registers.
+# picked for each clock, the mean over the clock's registers, and the
+# latency of every register that can be an origin (its clock pin takes the
+# clock upright), as at_mean_arrival ranks them.
 proc reference_session {label mode corner} {
   global work design
   foreach file [corner_liberty_files $corner] {
@@ -265,18 +266,21 @@ proc reference_session {label mode corner} {
       error "$clock has no propagated latency at one corner"
     }
     set mean [lindex [dict values $means] 0]
-    set signoff_pin [lindex [at_mean_arrival $clock] 3]
-    set latencies {}
-    foreach pin [list $signoff_pin [get_pins $handoff_pin]] {
+    set signoff_pin [get_full_name [lindex [at_mean_arrival $clock] 3]]
+    set registers {}
+    dict for {pin corners} $pins {
       set at [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-      if {![dict exists $at $clock]} {
-        error "[get_full_name $pin] has no latency of $clock"
+      if {[dict exists $at $clock]} {
+        dict set registers [get_full_name $pin] [expr {[lindex [dict values [dict get $at $clock]] 0] * 1e12}]
       }
-      lappend latencies [expr {[lindex [dict values [dict get $at $clock]] 0] * 1e12}]
     }
-    dict set origins $clock [list mean [expr {$mean * 1e12}] \
-      signoff_pin [get_full_name $signoff_pin] signoff [lindex $latencies 0] \
-      handoff_pin $handoff_pin handoff [lindex $latencies 1]]
+    foreach pin [list $signoff_pin $handoff_pin] {
+      if {![dict exists $registers $pin]} {
+        error "$pin is no register clock pin of $clock"
+      }
+    }
+    dict set origins $clock [list mean [expr {$mean * 1e12}] signoff_pin $signoff_pin \
+      handoff_pin $handoff_pin registers $registers]
   }
   puts "$label: [llength $::env(CHECK_VIEWS_SOURCES)] files read as sign-off reads them"
   set file [open $work/${corner}_reference_$mode.txt w]
@@ -673,7 +677,7 @@ foreach mode {func shift} {
   dict set sources $mode $files
 }
 unset -nocomplain ::env(SIGNOFF_MODE)
-set origin_tolerance 1.0
+set corner_latency {}
 # Comments are left out, and so are words in braces, where Tcl substitutes
 # nothing: instance names hold '$' ($_DFF_P_).
 set flow_patterns {
@@ -768,14 +772,57 @@ dict for {mode sdc} $handoff_sdc {
     puts "$corner $mode: [llength $mine] commands read back from $label, [llength $theirs] from sign-off's reading, [expr {[llength $only_mine] + [llength $only_theirs]}] differ"
     dict for {clock figures} [dict get $reference origins] {
       dict with figures {
-        set offset [expr {$handoff - $signoff}]
-        puts [format "%s %s: %s budgets from %s at %.2f ps; sign-off picks %s at %.2f ps; mean %.2f ps" \
-          $corner $mode $clock $handoff_pin $handoff $signoff_pin $signoff $mean]
-        if {abs($offset) > $origin_tolerance} {
-          fail [format "%s %s: the origin of %s in %s lies %.2f ps from sign-off's, over %.1f ps" \
-            $corner $mode $clock $label $offset $origin_tolerance]
+        set handoff [dict get $registers $handoff_pin]
+        set signoff [dict get $registers $signoff_pin]
+        puts [format "%s %s: %s budgets from %s at %.2f ps; sign-off picks %s at %.2f ps (%.2f ps apart, not judged); mean %.2f ps" \
+          $corner $mode $clock $handoff_pin $handoff $signoff_pin $signoff [expr {$handoff - $signoff}] $mean]
+        dict set corner_latency $mode $clock $corner [list $mean $registers]
+      }
+    }
+  }
+
+  # Judge each origin over the corners together
+  # Sign-off picks the register nearest the mean at each corner on its own,
+  # so one file can match its pick at every corner only where one register
+  # is nearest at all of them. The hand-off origin must be a register whose
+  # largest distance from the mean over the corners is the least that any
+  # register has, within 0.1 ps: the view script times the three corners in
+  # one session, and its means lie up to 0.04 ps from these sessions' (SS
+  # 369.11 ps against 369.07 ps on revision A's third build), so two
+  # registers within 0.1 ps of each other can rank either way.
+  if {![dict exists $corner_latency $mode]} continue
+  dict for {clock by_corner} [dict get $corner_latency $mode] {
+    if {[lsort [dict keys $by_corner]] ne {ff ss tt}} {
+      fail "$mode: the origin of $clock is judged over ss, tt and ff, and this run read [join [dict keys $by_corner] {, }]"
+      continue
+    }
+    set worst {}
+    dict for {corner figures} $by_corner {
+      lassign $figures mean registers
+      dict for {pin latency} $registers {
+        set off [expr {abs($latency - $mean)}]
+        if {![dict exists $worst $pin] || $off > [dict get $worst $pin]} {
+          dict set worst $pin $off
         }
       }
+    }
+    set best {}
+    dict for {pin off} $worst {
+      set seen 0
+      dict for {corner figures} $by_corner {
+        incr seen [dict exists [lindex $figures 1] $pin]
+      }
+      if {$seen == [dict size $by_corner] && ($best eq "" || $off < [lindex $best 1])} {
+        set best [list $pin $off]
+      }
+    }
+    set chosen [dict get $origins $clock]
+    set chosen_off [dict get $worst $chosen]
+    puts [format "%s: %s's origin %s lies at most %.2f ps from the mean over %s; the least for any register is %.2f ps (%s)" \
+      $mode $clock $chosen $chosen_off [join [dict keys $by_corner] {, }] [lindex $best 1] [lindex $best 0]]
+    if {$chosen_off > [lindex $best 1] + 0.1} {
+      fail [format "%s: the origin of %s in %s lies %.2f ps from the mean at some corner, where %s lies %.2f ps at most" \
+        $mode $clock $label $chosen_off [lindex $best 0] [lindex $best 1]]
     }
   }
 }
