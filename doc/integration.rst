@@ -17,14 +17,24 @@ transition limit at every corner, against 5 ps and 160 ps in revision A.
 Both revisions name their module, macro and Liberty cell ``vtx_engine``,
 so one chip netlist holds one revision.
 
-Status of the views: release 1.1 (*Runs*, ``release_2``), at commit
-1e7de07. Both revisions' views come from the databases on which ``make
-signoff`` at that commit gave SIGNOFF PASS for both: revision A's fourth
-pass (*Runs*, ``route_4``) and revision B built on it (*Runs*, ``b_5``).
-Revision A: setup +12.4 ps at SS, hold +3.0 ps at FF, worst transition
-150.0 ps against 160 ps. Revision B: setup +0.29 ps at SS, hold +3.8 ps
-at FF, worst transition 103.6 ps against 110 ps. The release bars
-(``signoff run --release``) have not yet been run on them.
+Status of the views:
+
+- Revision A: ``make views`` at commit 1fb4372 on revision A's third
+  build (*Runs*, ``route_6``), which gave SIGNOFF PASS (29 passed): setup
+  +12.1 ps at SS, hold +4.1 ps at FF, worst transition 146.6 ps against
+  160 ps. Its SDCs stand alone, and ``make check-views`` passes on them.
+- Revision B: the views of release 1.1 (*Runs*, ``release_2``, commit
+  1e7de07), from revision B on A's fourth pass (*Runs*, ``b_5``): setup
+  +0.29 ps at SS, hold +3.8 ps at FF, worst transition 103.6 ps against
+  110 ps. **Their SDCs are a miss**: they are copies of the block's
+  constraint files, which give the signed-off constraints only with
+  ``SIGNOFF_MODE`` set. Read on their own, ``scan_en`` and ``test_mode``
+  are free in ``func``, the clocks are ideal, and the files source the
+  sign-off command's helper. Revision B's views with SDCs that stand alone
+  need revision B built again on A's third build and signed off, which
+  has not been done.
+- The release bars (``signoff run --release``) have not been run on
+  either.
 
 Changes from release 1.0 that a chip sees: revision A's clock gates hang
 from the register tree, so the core clock's insertion at SS is about
@@ -41,6 +51,12 @@ How far two builds agree. On this machine at the pinned thread counts:
   differently from run to run (three cells in the second build, *Runs*,
   ``route_5``), and every stage after it differs. Both builds signed off,
   with setup at SS of +12.4 ps and +12.2 ps.
+- A third build of revision A, on another machine of the same kind from
+  an empty build folder (*Runs*, ``route_6``), gave the second build's
+  figures exactly up to the global route, so its detailed placement
+  mirrored the same cells as the second build's; its detailed route, on 8
+  threads against the second build's 12, differs. It signed off with
+  setup +12.1 ps at SS.
 - Across machines of the same kind, a build of release 1.0's commit gave
   revision A the stage figures of an earlier build exactly, but revision B
   on it missed setup by 5.9 ps in sign-off (*Runs*, ``route_4``); release
@@ -130,12 +146,15 @@ to each mode's file, as sign-off reads them.
 Where the file differs from sign-off: sign-off picks the register nearest
 the mean at each corner on its own, and one file names one register for
 all three corners, so a budget's origin can lie a little off sign-off's.
-In revision A's views at commit f9588dd (*Runs*, ``route_6``) the
-``core_clk`` origin lies within 0.2 ps of sign-off's at each corner, and
-the ``ring_clk`` origin 0.30 ps from it at SS, 0.08 ps at TT and 1.24 ps
-at FF; no register of the ring domain lies nearer than 1.40 ps to the
-mean at all three corners. Every other command is the same as sign-off's
-at every corner.
+In revision A's views (*Runs*, ``route_6``), against the register that
+sign-off picks at each corner, the ``core_clk`` origin lies within
+0.09 ps, the shift clocks' origins within 0.06 ps, and the ``ring_clk``
+origin 0.31 ps off at SS, 0.09 ps at TT and **1.24 ps at FF**, which is
+a miss against sign-off's constraints: no register of the ring domain
+lies nearer than 1.40 ps to the mean at all three corners, and one file
+cannot name a register for each corner. The ring ports' budgets are
+8,000 ps. Every other command is the same as sign-off's at every
+corner.
 
 Timing model
 ~~~~~~~~~~~~
@@ -170,9 +189,9 @@ The model leaves out four things that you must add at the chip:
   ``ring_rst_n`` a setup arc against their clock, which comes from the
   bound on the path to the first synchronizer stage.
 
-The table gives these figures for revision A's current final database, as the
-read-back check measures them with the 5% derates of the block's
-constraints.
+The table gives these figures for revision A's third build (*Runs*,
+``route_6``), as the read-back check measures them with the 5% derates of
+the block's constraints and without the ports' driving cell.
 
 .. list-table::
    :header-rows: 1
@@ -186,26 +205,26 @@ constraints.
      - Mean arrival of ``clk``
      - Mean arrival of ``ring_clk``
    * - SS
-     - 34.3 ps
+     - 33.3 ps
+     - 30.7 ps
      - 29.2 ps
-     - 26.4 ps
-     - 18.2 ps
-     - 309.9 ps
-     - 123.3 ps
+     - 22.9 ps
+     - 340.5 ps
+     - 123.9 ps
    * - TT
      - 24.1 ps
-     - 21.2 ps
-     - 19.2 ps
-     - 12.4 ps
-     - 234.1 ps
-     - 94.2 ps
+     - 21.8 ps
+     - 21.0 ps
+     - 15.0 ps
+     - 256.3 ps
+     - 95.1 ps
    * - FF
-     - 19.1 ps
-     - 17.0 ps
-     - 15.4 ps
-     - 9.2 ps
-     - 191.8 ps
-     - 77.6 ps
+     - 19.0 ps
+     - 16.9 ps
+     - 16.7 ps
+     - 10.6 ps
+     - 208.6 ps
+     - 78.7 ps
 
 No port path of the model passes through a memory, because every input and
 output is registered. The memories' typical-only view (see *Estimates*)
@@ -253,8 +272,8 @@ clock-to-output of ``vtx_tvalid`` scaled by 1.25 and leaves ``scan_en``
 free in the functional constraints, and fails when the check passes. The check also prints the figures of the table in *Timing model*,
 without judging them.
 
-On revision A's current final database the check passed in 6 minutes. The
-worst disagreements were:
+On revision A's third build (*Runs*, ``route_6``) the check passed in 21
+minutes at commit 1fb4372. The worst disagreements were:
 
 .. list-table::
    :header-rows: 1
@@ -266,16 +285,16 @@ worst disagreements were:
      - Output
    * - SS
      - 0.00 ps
-     - -3.6 ps
-     - ``vtx_tdata[57]``
+     - -3.35 ps
+     - ``vtx_tdata[56]``
    * - TT
      - 0.00 ps
-     - -3.3 ps
-     - ``vtx_tdata[57]``
+     - -3.04 ps
+     - ``vtx_tdata[56]``
    * - FF
      - 0.00 ps
-     - -3.5 ps
-     - ``vtx_tdata[57]``
+     - -3.24 ps
+     - ``vtx_tdata[56]``
 
 The input arcs agree exactly, because both sides compute them with the same
 timer from the same parasitics. The model's clock-to-output is early by a

@@ -363,6 +363,35 @@ DRC as sign-off's router check found it.
      -
      - 497 when stopped
      - 112,462 cells
+   * - route_6
+     - 39bf307
+     - Third build of A, another machine, empty build folder: clock tree
+       stage
+     - +1.4
+     - 0
+     - 5.7
+     -
+     -
+     - 15,069 of standard cells, 110,713 cells
+   * - route_6
+     - 39bf307
+     - Global route and hold repair
+     - -57.4
+     - -2,823
+     - 10.0
+     - 0
+     -
+     - 15,107 of standard cells, 111,101 cells
+   * - route_6
+     - 39bf307
+     - Detailed route on 8 threads, route repair; sign-off at 5c805a9
+       (SIGNOFF PASS)
+     - +12.1
+     - 0
+     - 4.1
+     -
+     - 0
+     - 15,107 of standard cells, 111,101 cells
 
 Records
 -------
@@ -411,3 +440,7 @@ Records
 - ``b_6.rst``: revision B's ECO on the second build of A, its first
   detailed route that stopped three times in one process, and the change
   to one process for each attempt.
+- ``route_6.rst``: the third build of revision A, on another machine from
+  an empty build folder, its sign-off run (SIGNOFF PASS), and its hand-off
+  views: the read-back failing on the SDCs copied from the constraints,
+  then passing on the SDCs written to stand alone.
