@@ -396,9 +396,10 @@ Each round's detailed route (``eco/b_route.sh``) runs every attempt of
 ``eco/vtx_engine_b_route.tcl`` in a new OpenROAD process. An attempt that
 the router stops with DRT-1231, or that ends with violations, writes its
 database as ``*_retry.odb`` and a line in ``reports/*_route_attempts.txt``
-(``crash PIN CELL`` or ``cleanup N``), and exits 3; the next attempt opens
-that database and reads the file to know how many stops and passes went
-before. Three stops, or violations after the third pass, fail the stage. A
+(``crash PIN CELL ...``, with each pin that the stop named, or ``cleanup
+N``), and exits 3; the next attempt opens that database and reads the file
+to know how many stops and passes went before. A seventh stop, or
+violations after the third pass, fail the stage. A
 later attempt that finds the file missing, empty or holding a line it
 cannot read fails.
 

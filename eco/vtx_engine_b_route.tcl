@@ -37,9 +37,12 @@ if {![grt::have_routes]} {
 # stopped attempt's violations (2,387, 6,356, then 6,841 at its first 10%
 # in the second build of revision A) and converged no further, so every
 # attempt after the first opens the database in a new process.
-# The router can stop with DRT-1231 on a pin whose access a change took away.
-# The nets of that pin's cell then lose their wires too and the route runs
-# again, up to three times.
+# The router can stop with DRT-1231 on a pin whose access a change took away,
+# and can name more than one such pin in one stop (the third build of
+# revision A, runs/route_6.rst). The nets of each named pin's cell then
+# lose their wires too and the route runs again. Up to six stops are
+# allowed: on the second build of A the route stopped four times, at a new
+# pin each time, and converged between the stops (runs/b_6.rst).
 # The neighbours of the changed cells keep their wires. In the first run
 # (runs/b_1.rst), 582 violations stood from the 12th iteration on with the
 # neighbours' wires held, so the first pass stops after 16 iterations. When
@@ -48,7 +51,8 @@ if {![grt::have_routes]} {
 # 16 iterations, then once without a limit.
 # ROUTE_ATTEMPT_INPUT names the database that the attempt opens (the stage's
 # input for the first), and the attempts file keeps one line for each
-# attempt that ended short: "crash PIN" or "cleanup N".
+# attempt that ended short: "crash PIN CELL ..." (each pin that the stop
+# named, with its cell) or "cleanup N".
 # Exit status: 0 routed, 3 routed short and written as
 # ${route_output}_retry.odb for the next attempt, anything else failed.
 set first_iterations 16
@@ -89,9 +93,11 @@ if {$attempt_input ne $route_input} {
   }
   set file [open $attempts_file]
   while {[gets $file line] >= 0} {
-    if {[regexp {^crash (\S+) (\S+)$} $line -> pin cell]} {
+    if {[regexp {^crash((?: \S+ \S+)+)$} $line -> named]} {
       incr crashes
-      lappend stopped_cells $cell
+      foreach {pin cell} [regexp -all -inline {\S+} $named] {
+        lappend stopped_cells $cell
+      }
     } elseif {[regexp {^cleanup \d+$} $line]} {
       incr cleanups
     } else {
@@ -194,20 +200,23 @@ if {!$failed} {
 }
 
 incr crashes
-set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $log]
-if {$crashes == 4 || [llength $pins] != 2} {
+set pins [lsort -unique [lmap {match pin} [regexp -all -inline -line {Pin (\S+) does not have access point} $log] {set pin}]]
+if {$crashes == 7 || ![llength $pins]} {
   error "detailed route: $message"
 }
-set pin [lindex $pins 1]
-set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-if {$inst eq "NULL"} {
-  error "detailed route: no cell for $pin"
-}
-foreach iterm [$inst getITerms] {
-  set net [$iterm getNet]
-  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+set named {}
+foreach pin $pins {
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL"} {
+    error "detailed route: no cell for $pin"
   }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  lappend named $pin [$inst getName]
 }
-puts "detailed route attempt $attempt stopped at $pin, whose nets route again"
-end_short "crash $pin [$inst getName]"
+puts "detailed route attempt $attempt stopped at [join $pins {, }], whose cells' nets route again"
+end_short "crash [join $named { }]"
