@@ -144,3 +144,22 @@ scripts, 15:30 to 15:51:
 The Liberty models written from the standalone ``func`` SDC are the same,
 line for line apart from their dates, as those written under
 ``SIGNOFF_MODE`` before.
+
+Own checks
+----------
+
+``make own-checks`` at commit 1fb4372, 15:52 to 16:48, beside revision B's
+detailed route: every check passed and each failed on its bad input
+(``rc=0``).
+
+.. code-block:: text
+
+   FIGURE scan_chains 8 lengths 1229..1230 pass
+   PASS scan capture: 0 flops wrong with the clocks pulsed apart, 2 flops took the other domain's new value with both together
+   PASS reset simulation of the netlist of 6_final.odb: 0 outputs unknown, 0 outputs failed, 0 reads wrong
+   FIGURE slvt_share_pct 16.02
+   FIGURE hold_area_pct 1.45
+   utilization 52.25% of the core outside memories by standard cells
+   core_clk  registers  9671 pins, insertion  346.2 /  395.3 /  415.8 ps (min / mean / max), skew  69.7 ps
+   check-views: PASS
+   check-views failed on the planted faults, as it must
