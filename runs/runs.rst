@@ -392,6 +392,16 @@ DRC as sign-off's router check found it.
      -
      - 0
      - 15,107 of standard cells, 111,101 cells
+   * - b_7
+     - ce93644
+     - Revision B on route_6: ECO; detailed route stopped in its third
+       attempt, not finished
+     - +13.0 (estimate)
+     - 0
+     - 5.0 (estimate)
+     -
+     -
+     - 112,483 cells
 
 Records
 -------
@@ -444,3 +454,6 @@ Records
   an empty build folder, its sign-off run (SIGNOFF PASS), and its hand-off
   views: the read-back failing on the SDCs copied from the constraints,
   then passing on the SDCs written to stand alone.
+- ``b_7.rst``: revision B's ECO on the third build of A, and its detailed
+  route, whose stops on two pins at once led to commit ce93644; not
+  finished.
