@@ -108,13 +108,20 @@ proc worst_slew {iterm} {
 # has its own margin. The loads over 95 ps are the far ones: one SLVT
 # buffer, halfway from the driver to their centre, will drive them, and the
 # near loads stay on the driver. A far load with under 30 ps of setup slack
-# at SS would lose it to the buffer's delay: such a net is reported and
-# left, to be read before any other change. All of this is read on the
-# extracted wires, before any change.
+# at SS would lose it to the buffer's delay there. Such a net's buffer goes
+# beside the driver instead, so that the driver no longer drives the wire:
+# a register, which B keeps, can be too weak for its net, as an SDFHx1
+# driving 26 um to two gates at 117.8 ps was (runs/b_7.rst). The buffer's
+# own delay is then set against the driver's lighter load, so the tight
+# loads' setup slack is compared on the placement estimate before and after
+# the changes, and the round fails when one loses more than 1 ps. All of
+# the selection is read on the extracted wires, before any change.
 set select_slew 104.0
 set far_slew 95.0
 set far_guard 30.0
+set tight_loss 1.0
 set slow_nets {}
+set guarded {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
   set driver [$net getFirstOutput]
@@ -131,6 +138,7 @@ foreach net [$block getNets] {
   set x 0.0
   set y 0.0
   set tight {}
+  set tight_pins {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     if {[worst_slew $iterm] <= $far_slew} continue
@@ -142,15 +150,19 @@ foreach net [$block getNets] {
     set slack [get_property $pin slack_max]
     if {$slack < $far_guard} {
       lappend tight [format "%s %.1f ps" [get_full_name $pin] $slack]
+      lappend tight_pins [get_full_name $pin]
     }
   }
-  if {[llength $tight]} {
-    puts "  left: far loads with little setup slack, [join $tight {, }]"
-    continue
-  }
   lassign [location_um [$driver getInst]] driver_x driver_y
-  set x [expr {($driver_x + $x / [llength $far]) / 2.0}]
-  set y [expr {($driver_y + $y / [llength $far]) / 2.0}]
+  if {[llength $tight]} {
+    puts "  far loads with little setup slack, [join $tight {, }]: the buffer goes beside the driver"
+    lappend guarded {*}$tight_pins
+    set x $driver_x
+    set y $driver_y
+  } else {
+    set x [expr {($driver_x + $x / [llength $far]) / 2.0}]
+    set y [expr {($driver_y + $y / [llength $far]) / 2.0}]
+  }
   lappend slow_nets [list [$net getName] $far $x $y]
 }
 puts "[llength $slow_nets] nets with a load over $select_slew ps to buffer"
@@ -232,6 +244,12 @@ report_stage b_5_round2_estimate_before
 foreach entry $runs {
   lassign $entry endpoint
   puts [format "estimate before: %s %.1f ps" $endpoint [get_property [get_pins $endpoint] slack_max]]
+}
+set guarded_before {}
+foreach name $guarded {
+  set slack [get_property [sta::find_pin $name] slack_max]
+  dict set guarded_before $name $slack
+  puts [format "estimate before: %s %.1f ps" $name $slack]
 }
 
 eco_record
@@ -380,5 +398,16 @@ foreach entry $runs {
 }
 foreach name $hold_pins {
   puts [format "estimate after: %s hold %.1f ps" $name [get_property [get_pins $name] slack_min]]
+}
+set lost {}
+dict for {name before} $guarded_before {
+  set after [get_property [sta::find_pin $name] slack_max]
+  puts [format "estimate after: %s %.1f ps" $name $after]
+  if {$after < $before - $tight_loss} {
+    lappend lost [format "%s %.1f ps to %.1f ps" $name $before $after]
+  }
+}
+if {[llength $lost]} {
+  error "a buffer beside its driver cost a tight load over $tight_loss ps of setup slack: [join $lost {, }]"
 }
 write_db $build/$output.odb
