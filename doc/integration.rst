@@ -23,16 +23,11 @@ Status of the views:
   build (*Runs*, ``route_6``), which gave SIGNOFF PASS (29 passed): setup
   +12.1 ps at SS, hold +4.1 ps at FF, worst transition 146.6 ps against
   160 ps. Its SDCs stand alone, and ``make check-views`` passes on them.
-- Revision B: the views of release 1.1 (*Runs*, ``release_2``, commit
-  1e7de07), from revision B on A's fourth pass (*Runs*, ``b_5``): setup
-  +0.29 ps at SS, hold +3.8 ps at FF, worst transition 103.6 ps against
-  110 ps. **Their SDCs are a miss**: they are copies of the block's
-  constraint files, which give the signed-off constraints only with
-  ``SIGNOFF_MODE`` set. Read on their own, ``scan_en`` and ``test_mode``
-  are free in ``func``, the clocks are ideal, and the files source the
-  sign-off command's helper. Revision B's views with SDCs that stand alone
-  need revision B built again on A's third build and signed off, which
-  has not been done.
+- Revision B: ``make REVISION=b views`` at commit 7c65c9c on revision B
+  built on A's third build (*Runs*, ``b_7``), which gave SIGNOFF PASS (30
+  passed): setup +13.1 ps at SS, hold +3.5 ps at FF, worst transition
+  103.4 ps against 110 ps. Its SDCs stand alone, and ``make
+  REVISION=b check-views`` passes on them.
 - The release bars (``signoff run --release``) have not been run on
   either.
 
@@ -149,10 +144,13 @@ all three corners, so a budget's origin can lie a little off sign-off's.
 In revision A's views (*Runs*, ``route_6``), against the register that
 sign-off picks at each corner, the ``core_clk`` origin lies within
 0.09 ps, the shift clocks' origins within 0.06 ps, and the ``ring_clk``
-origin 0.31 ps off at SS, 0.09 ps at TT and **1.24 ps at FF**, which is
-a miss against sign-off's constraints: no register of the ring domain
-lies nearer than 1.40 ps to the mean at all three corners, and one file
-cannot name a register for each corner. The ring ports' budgets are
+origin 0.31 ps off at SS, 0.09 ps at TT and **1.24 ps at FF**. In
+revision B's (*Runs*, ``b_7``) the ``ring_clk`` origin lies 0.09 ps off
+at SS, 0.23 ps at TT and **1.37 ps at FF**, the ``core_clk`` origin
+within 0.09 ps and the shift clocks' origins within 0.22 ps. Each is a miss against sign-off's constraints: no
+register of the ring domain lies nearer than 1.40 ps (A) or 1.42 ps (B)
+to the mean at all three corners, and one file cannot name a register
+for each corner. The ring ports' budgets are
 8,000 ps. Every other command is the same as sign-off's at every
 corner.
 
@@ -273,7 +271,10 @@ free in the functional constraints, and fails when the check passes. The check a
 without judging them.
 
 On revision A's third build (*Runs*, ``route_6``) the check passed in 21
-minutes at commit 1fb4372. The worst disagreements were:
+minutes at commit 1fb4372, and on revision B built on it (*Runs*,
+``b_7``) at commit 7c65c9c, with every command of both modes the same as
+sign-off's reading at each corner in both. The worst disagreements were
+the same in both revisions to 0.01 ps; revision A's were:
 
 .. list-table::
    :header-rows: 1

@@ -393,15 +393,32 @@ DRC as sign-off's router check found it.
      - 0
      - 15,107 of standard cells, 111,101 cells
    * - b_7
-     - ce93644
-     - Revision B on route_6: ECO; detailed route stopped in its third
-       attempt, not finished
+     - 5c805a9
+     - Revision B on route_6: ECO
      - +13.0 (estimate)
      - 0
      - 5.0 (estimate)
      -
      -
      - 112,483 cells
+   * - b_7
+     - ce93644
+     - Detailed route, three attempts (two DRT-1231 stops), and repair
+     - +12.3
+     - 0
+     - -0.9
+     -
+     - 0
+     - 112,483 cells
+   * - b_7
+     - 7c65c9c
+     - Round 2 (its second try), final; sign-off (SIGNOFF PASS)
+     - +13.1
+     - 0
+     - 3.5
+     -
+     - 0
+     - 15,231 of standard cells, 112,499 cells
 
 Records
 -------
@@ -454,6 +471,7 @@ Records
   an empty build folder, its sign-off run (SIGNOFF PASS), and its hand-off
   views: the read-back failing on the SDCs copied from the constraints,
   then passing on the SDCs written to stand alone.
-- ``b_7.rst``: revision B's ECO on the third build of A, and its detailed
-  route, whose stops on two pins at once led to commit ce93644; not
-  finished.
+- ``b_7.rst``: revision B on the third build of A: its ECO, its detailed
+  route, whose stops on two pins at once led to commit ce93644, the round
+  that a register too weak for its wire stopped until commit 7c65c9c, its
+  sign-off run (SIGNOFF PASS), hand-off views and own checks.
