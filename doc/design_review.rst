@@ -53,7 +53,7 @@ Ordinary operation
    * - O5
      - The output wording could be read as five words.
      - Minor
-     - One to four words from t = 1728, with TLAST on the last.
+     - One to three words from t = 1728, with TLAST on the last (M1).
      - Output checker of every bench run
 
 Limits, errors and mode changes

@@ -156,7 +156,7 @@ track word's fields are in the specification, section *Track word*.
 Vertex stream
 -------------
 
-Each accepted event gives one to four words in consecutive cycles from
+Each accepted event gives one to three words in consecutive cycles from
 exactly t = 1728, with ``vtx_tlast`` on the last. An event without a vertex
 gives one word with ``empty``. A dropped event's word stands alone with
 ``vtx_tlast`` set. ``vtx_tvalid``, ``vtx_tlast`` and ``vtx_tdata`` are low

@@ -46,7 +46,7 @@ Times are core cycles after the event's first track word at ``trk_tdata``
    * - 896 to 1719
      - Fit window of 824 cycles (the budget).
    * - 1728
-     - One to four vertex words leave in consecutive cycles, TLAST on the
+     - One to three vertex words leave in consecutive cycles, TLAST on the
        last.
 
 The engine ingests one event while it fits the one before. Event N's fits
@@ -476,7 +476,7 @@ Vertex word
      - active tracks when the vertex closed
    * - 55:54
      - ``index``
-     - vertex number, 0 to 3
+     - vertex number, 0 to 2
    * - 56
      - ``empty``
      - the word holds no vertex
